@@ -697,6 +697,15 @@ low in reset and during the sweep, ``egress_tvalid`` stays low in reset, and
 ``apb_pready`` stays low while either half of the bridge is in reset. Lane 1's
 handshakes are also held low by its port enable (see Power).
 
+Each lane's handshakes are gated by a port enable that the top builds from a
+register pair of its own, loaded from the two synchronized resets at the same
+edge as the ``clk`` reset register, so that it is low in exactly the cycles in
+which the lane is in reset. The wide fanout tree of the reset register then
+stays off the paths to the ports: in run r11 the worst placed path ran from that
+register through ten buffers to ``recovery0_snap_ready``. Lane 1's port enable
+is also low while power control holds its port enable low or asserts
+``lane1_reset``.
+
 Minimum reset length
 --------------------
 
@@ -863,8 +872,8 @@ Scan mode
 
 In ``scan_mode`` the clamp enable follows the port ``pwr_lane1_rail_good``
 directly (clamps closed while the rail is down), the lane-1 reset is released
-and the lane-1 clock gate is open. Lane 0 has its port enable tied to 1 and its
-drain tied to 0.
+and the lane-1 clock gate is open. Lane 0's port enable is low only in reset,
+and its drain is tied to 0.
 
 
 Modes

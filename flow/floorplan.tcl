@@ -85,6 +85,12 @@ foreach name {region_height south_height} {
   set value [expr {max([set $name], $minimum_stripe)}]
   set $name [expr {ceil($value / $pair - 1e-6) * $pair}]
 }
+set derived_outline [list $core_width $south_height $region_height]
+
+# Use the outline fixed at RTL freeze
+set core_width $frozen_core_width
+set south_height $frozen_south_height
+set region_height $frozen_region_height
 set core_height [expr {$region_height + $south_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -335,7 +341,8 @@ lappend lines [format "%-40s %10d" "synthesis buffers removed" $removed_buffers]
 lappend lines [format "%-40s %10.1f" "lane-1 macro footprints (um2)" $macro_area(lane1)]
 lappend lines [format "%-40s %10.1f" "always-on macro footprints (um2)" $macro_area(aon)]
 lappend lines [format "%-40s %10.3f" "side strip width (um)" $side_strip_width]
-lappend lines [format "%-40s %10.3f x %.3f" "die (um)" $die_width $die_height]
+lappend lines [format "%-40s %10.3f x %.3f x %.3f" "derived core, south, region (um)" {*}$derived_outline]
+lappend lines [format "%-40s %10.3f x %.3f" "die at freeze (um)" $die_width $die_height]
 lappend lines [format "%-40s %10.3f x %.3f" "core (um)" $core_width $core_height]
 lappend lines [format "%-40s %10.3f" "height over width" [expr {$die_height / $die_width}]]
 lappend lines [format "%-40s %10.3f" "south stripe height (um)" $south_height]

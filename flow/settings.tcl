@@ -60,6 +60,13 @@ set halo_pin_side 3.24
 set halo_back_side 1.08
 set halo_vertical 1.08
 set tap_distance 20
+
+# Outline fixed at RTL freeze (Frozen outline in the specification): core width and the
+# heights of the south stripe and the lane-1 stripe. The floorplan still derives them from the
+# synthesis and reports the derived figures beside these.
+set frozen_core_width 152.28
+set frozen_south_height 111.24
+set frozen_region_height 119.88
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 

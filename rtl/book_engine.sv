@@ -65,6 +65,10 @@ module book_engine #(
   logic         presetn_pclk;
   logic         clk_reset;
   logic         pclk_reset;
+  logic [1:0]   port_reset_q;
+  logic         port_reset;
+  logic         lane0_port_enable;
+  logic         lane1_handshake_enable;
 
   logic         request;
   logic [11:0]  request_address;
@@ -156,6 +160,15 @@ module book_engine #(
     clk_reset <= !rst_n_clk || !presetn_clk;
   end
 
+  // Hold the lane handshakes low in reset from a register pair of their own, in step with the
+  // clk reset, so that the reset's wide fanout tree is not on the paths to the ports.
+  always_ff @(posedge clk) begin
+    port_reset_q <= {!rst_n_clk, !presetn_clk};
+  end
+
+  assign port_reset = port_reset_q[0] || port_reset_q[1];
+  assign lane0_port_enable = !port_reset;
+
   // Keep the pclk reset unregistered so the bridge drops its request soon after either reset falls.
   assign pclk_reset = !rst_n_pclk || !presetn_pclk;
 
@@ -230,6 +243,7 @@ module book_engine #(
 
   assign lane1_output_enable = !iso_lane1;
   assign lane1_rst = clk_reset || lane1_reset;
+  assign lane1_handshake_enable = lane1_port_enable && !port_reset && !lane1_reset;
 
   clock_gate u_lane1_clock_gate (
     .clk         (clk),
@@ -246,7 +260,7 @@ module book_engine #(
     .clk            (clk),
     .rst            (clk_reset),
     .scan_en        (scan_en),
-    .port_enable    (1'b1),
+    .port_enable    (lane0_port_enable),
     .ingress_enable (ingress_enable[0]),
     .drain          (1'b0),
     .drained        (lane0_drained),
@@ -280,7 +294,7 @@ module book_engine #(
     .clk            (lane1_clk),
     .rst            (lane1_rst),
     .scan_en        (scan_en),
-    .port_enable    (lane1_port_enable),
+    .port_enable    (lane1_handshake_enable),
     .ingress_enable (ingress_enable[1]),
     .drain          (lane1_drain),
     .drained        (lane1_raw_drained),

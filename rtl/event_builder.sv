@@ -113,7 +113,7 @@ module event_builder #(
   end
 
   // Drive the port
-  assign event_valid = head_valid_q && port_enable && !rst;
+  assign event_valid = head_valid_q && port_enable;
   assign event_data = data_q[0];
   assign event_user = user_q[0];
 

@@ -102,7 +102,7 @@ module lane_ingress (
   logic [31:0]  table_update_sequence;
 
   // Register the beat and the handshake
-  assign ingress_tready = tready_q && port_enable && !rst;
+  assign ingress_tready = tready_q && port_enable;
   assign accepted = ingress_tvalid & ingress_tready;
 
   always_ff @(posedge clk) begin

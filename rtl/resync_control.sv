@@ -286,7 +286,7 @@ module resync_control #(parameter int LEVELS = 32) (
     end
   end
 
-  assign req_valid = req_valid_q && port_enable && !rst;
+  assign req_valid = req_valid_q && port_enable;
   assign req_data = req_data_q;
   assign request_outstanding = sent_q;
 
@@ -493,7 +493,7 @@ module resync_control #(parameter int LEVELS = 32) (
     end
   end
 
-  assign snap_ready = snap_ready_q && port_enable && !rst;
+  assign snap_ready = snap_ready_q && port_enable;
   assign header_taken = state_q == IDLE && snap_take && snap_first;
   assign hold_request = state_q != IDLE && state_q != DISCARD && state_q != RELEASE;
   assign busy = state_q != IDLE || req_valid_q;

@@ -61,7 +61,7 @@ lappend lines [format "%-48s %10s" SRAM "clock arrival at slow (ps)"]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
     set pin [sta::find_pin [$inst getName]/$sram_clock_pin]
-    lappend lines [format "%-48s %10.1f" [$inst getName] [sta::time_sta_ui [get_property $pin arrival_max_rise]]]
+    lappend lines [format "%-48s %10.1f" [$inst getName] [get_property $pin arrival_max_rise]]
   }
 }
 set report [open $out_dir/cts_repair.rpt w]

@@ -58,3 +58,43 @@ repair instead of an early clock. The same tree on r10's placement started
 setup repair at -296 ps, and its first round reached -153 ps in 31 minutes;
 that run was stopped to give the cores to this one. Neither the repair on
 this database nor routing had finished when this record was written.
+
+Repair after the tree
+---------------------
+
+Setup repair at SS (``flow/cts_repair.tcl``, 1,426 s, 453 cells) ended at
+WNS -15.8 ps and TNS -0.28 ns. Hold repair at SS and FF
+(``flow/hold_repair.tcl``, 1,344 s) found 2,818 endpoints below the 10 ps
+margin, the worst -128.9 ps on a scan input, and inserted 9,672 hold buffers
+(11,862 cells in all, +3.1% area). Legalizing them moved cells by 1.4 um on
+average and 45 um at most, and the wire length grew by 15%. Afterwards:
+
+.. code-block:: text
+
+   Hold repair after the clock tree
+   WNS at slow (ps)                         -471.1
+   TNS at slow (ps)                       -44999.5
+   worst hold at slow (ps)                    12.8
+   WNS at fast (ps)                          127.9
+   worst hold at fast (ps)                     6.7
+
+Every one of the worst setup paths ends on a write-data pin of lane 0's first
+level SRAM (``wd_in[68]`` at -471.1 ps, then ``wd_in[56]``, ``wd_in[64]``):
+the hold buffers on the SRAM inputs, which the SRAMs need because their clock
+arrives with the registers, now make those paths too long at SS.
+
+Reading the tree back to its root (``clock_tree_synthesis`` reports
+``Balancing latency for clock clk: inserted 69 delay buffers``) showed why
+everything arrives so late. The RTL's ICGx1 in RVT took 129 ps at SS to drive
+the lane-1 tree's root over its wire, the builder made a separate tree for the
+SRAMs, and it then delayed every other branch to the slowest one with chains
+of BUFx12: eleven on the always-on register tree, eight on the way to the
+lane-0 instrument table's gate, five behind the lane-1 gate and up to eighteen
+on each SRAM branch, about 25 ps each. The SRAM branches were thus delayed
+onto the registers instead of ahead of them.
+
+The tree stage was changed after this run (see r12): the clock gates get a
+stronger LVT cell on the layout, the SRAM clock pins are taken off the clock
+nets while the tree is built, and each SRAM then gets its own clock buffer,
+driven from the register tree at the point that clocks it 120 ps ahead of its
+tree's mean register arrival at SS.

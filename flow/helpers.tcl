@@ -55,6 +55,19 @@ proc inside_rect {inst rect} {
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
+# Whether a cell lies wholly inside, or partly inside, a rectangle
+proc box_within {inst rect} {
+  set box [$inst getBBox]
+  lassign $rect x0 y0 x1 y1
+  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+
+proc box_overlaps {inst rect} {
+  set box [$inst getBBox]
+  lassign $rect x0 y0 x1 y1
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
 proc region_rect {block name} {
   set region [$block findRegion $name]
   set box [lindex [$region getBoundaries] 0]
@@ -361,15 +374,19 @@ proc assign_new_cells {block known} {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
       continue
     }
+    # A cell that straddles the edge by a few sites also counts: the legalizer searches only
+    # inside its group's region, from the cell's own site, and gave up on such a cell (DPL-0017
+    # in the brick placement of r12's region).
     set lane1 [lane1_member $inst]
-    set inside [inside_rect $inst $region]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
     lassign [$inst getLocation] x y
-    if {$lane1 && !$inside} {
-      set x [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]
-      set y [expr {max($y, $y0 + $margin)}]
+    if {$lane1 && ![box_within $inst $region]} {
+      set x [expr {min(max($x, $x0 + $margin), $x1 - $margin - $width)}]
+      set y [expr {min(max($y, $y0 + $margin), $y1 - $margin - $height)}]
       $inst setLocation $x $y
       dict incr counts moved
-    } elseif {!$lane1 && $inside} {
+    } elseif {!$lane1 && [box_overlaps $inst $region]} {
       set distances [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south]
       set nearest [lindex [lsort -real -stride 2 -index 0 $distances] 1]
       switch $nearest {

@@ -1050,7 +1050,17 @@ region boundary or in the side strips.
 
 The SRAMs need 50 ps of hold on every input at every corner. They are clocked
 early from the register tree, which the read path can afford, to avoid about
-five hold buffers on each of their 1,380 inputs.
+five hold buffers on each of their 1,380 inputs. The tree stage takes the SRAM
+clock pins off the clock nets while the trees are built, so that the tree
+builder makes no macro tree and adds no delay chains to balance one. It then
+gives each SRAM a clock buffer of its own beside its clock pin, driven from the
+ungated part of the SRAM's own tree (the always-on tree in lane 0, the tree
+behind the lane-1 gate in lane 1) at the point that clocks the SRAM about
+120 ps ahead of that tree's mean register arrival at SS. Run r12 gave leads of
+77 to 149 ps at SS with placement parasitics. On the layout the clock gates
+are ICGx4 in LVT, the same function as the RTL's ICGx1: in run r11 the ICGx1
+took 129 ps to drive the lane-1 tree, and the tree builder delayed every other
+branch to match.
 
 Pins
 ----

@@ -98,3 +98,16 @@ stronger LVT cell on the layout, the SRAM clock pins are taken off the clock
 nets while the tree is built, and each SRAM then gets its own clock buffer,
 driven from the register tree at the point that clocks it 120 ps ahead of its
 tree's mean register arrival at SS.
+
+Global route
+------------
+
+``flow/global_route.tcl`` on the database after hold repair (111,000 cells)
+ran FastRoute's 30 extra iterations to remove overflow in 85 minutes, then
+took the non-default rule off clock nets to reduce congestion
+(``GRT-0273 Disabled NDR (to reduce congestion) for net:
+clknet_0_u_lane0\/u_insert_engine.gated_clk`` and others) and began a
+second round. It was stopped there, at 95 minutes, since the database was
+already 471 ps short at SS and the changed tree stage (r12) removes the
+hold buffers that caused it. No overflow figure was written: the stage
+reports congestion only when it ends.

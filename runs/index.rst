@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow at full size, timed at SS (0.63 V, 100 C) in
 ``func`` with placement parasitics, 38 ps setup uncertainty and 5% derates. Cells are
-the placed count without taps, fill or decap. Hold, the fast corner, the scan modes,
-routing and DRC have not been run yet, so those columns are empty.
+the placed count without taps, fill or decap. Rows after the tree are timed with
+propagated clocks and placement parasitics, hold at FF with a 10 ps margin. The scan
+modes, routing and DRC have not been run yet, so those columns are empty.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,36 @@ routing and DRC have not been run yet, so those columns are empty.
      - 257
      -
      - 98,742
+     -
+   * - ``r11_density.rst``, after the tree
+     - 25
+     - hold repair; global route stopped
+     - -471.1
+     - -45.0
+     - 6.7 (FF)
+     -
+     -
+     - 112,584
+     -
+   * - ``r12_port_enable_sram_clock.rst``
+     - 25
+     - detailed placement
+     - -21.8
+     - -0.4
+     -
+     - 5,364
+     -
+     - 99,556
+     -
+   * - ``r12_port_enable_sram_clock.rst``, after the tree
+     - 25
+     - hold repair
+     - -129.4
+     - -58.7
+     - 9.8 (FF)
+     -
+     -
+     - 104,879
      -
 
 Overflow is the global route estimate at the end of placement, without layer

@@ -995,6 +995,12 @@ whole row pairs.
      - 55.9% in ``PD_LANE1``, 56.7% in ``PD_AON``
 
 Later RTL changes need a reason from a report, a review or a failing test.
+The flow holds this outline fixed (``flow/settings.tcl``) and still reports the
+outline that each synthesis would give. One change has been made since freeze:
+the lane handshakes' port enable (Clocks and resets), for r11's worst placed
+path. It raised the synthesized always-on area by 62 um2, so that the
+starting utilization in the fixed outline is 56.0% in ``PD_LANE1`` and 57.3%
+in ``PD_AON`` (run r12).
 
 Macro columns
 -------------

@@ -62,9 +62,17 @@ and 220 um, that is over the third and fourth level SRAMs and the channel
 between them, whose pins both face it, on every layer from M2 to M7. Cell
 density there is the same as in r11 (65 to 68% in the channel, 10 um bins),
 and the same channel in lane 0 does not overflow. The cause of the difference
-from r11 was not found. A trial with ``global_placement -routability_driven``
-gave the same global placement to the last micron (the routability mode never
-inflated a cell) and was stopped.
+from r11 was not found. Two trials on the same netlist, one with
+``global_placement -routability_driven`` added and one without
+``-timing_driven``, gave the same global placement to the last micron
+(legalized HPWL 849,213.9 um in all three) and were stopped. Neither mode
+engaged: the placer's log has no timing-driven or routability step in any of
+the three runs, so the flow's global placement has been wirelength-driven
+only, and the change from r11 comes from the netlist alone. A placement whose
+overflow moves from 257 to 5,364 with a netlist change of a few cells sits on
+a cliff; lane 1's CRC engine lies in the same channel in both runs (its cells'
+centre at x = 124 um, y = 158 um), while lane 0's sits in the south-east
+corner below its macros.
 
 Clock tree
 ----------

@@ -150,3 +150,28 @@ arriving 62 ps later on average, behind its gate.
 
 Cells after the tree are the setup repair's placed count (101,537, clock
 buffers included) and the 3,342 hold buffers: 104,879.
+
+Project scripts on the netlist after hold repair
+------------------------------------------------
+
+The database after hold repair was written as a netlist (``write_verilog``,
+112,679 instances, taps included) and the three netlist scripts were run on it:
+
+* ``scripts/reset_check.py``: PASS, each reset held 40 ns, 800 cycles
+  watched.
+* ``scripts/scan_shift_sim.py``: first FAIL, ``chain 4 ends after
+  \u_lane1/u_lane_ingress.decide_register[22]_reg``. The chain is whole: the
+  next scan input hangs 54 buffers down a repair buffer chain on that flop's
+  output, and the script followed at most 24 buffers. With the bound at 256 it
+  passes (8 chains, 10,752 flops, 206 s), and with chain 4 broken on purpose
+  (``--break-chain 4``) it fails.
+* ``scripts/isolation_sim.py``: FAIL, ``ERROR unknown output: scan_out`` from
+  the release of reset on. The always-on chains end on data registers without
+  a reset (chain 0 on ``u_lane0/u_lane_ingress.decode_price[8]_reg``, chain 3
+  on ``u_lane0/u_crc_engine.term[4]_reg``, chain 7 on
+  ``request_address[1]_reg``), whose value reaches ``scan_out`` in functional
+  mode and is unknown until they are written; lane 1's chains pass its clamps
+  and read 0. The unknown does not come from lane 1. The check stands as it is
+  and is listed as a miss; the stitcher could end each chain on a flop with a
+  reset, or the interface could declare ``scan_out`` undefined outside scan
+  mode.

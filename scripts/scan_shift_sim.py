@@ -17,7 +17,10 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLAMP = re.compile(r"u_lane1_clamp_scan_out")
-MAXIMUM_HOPS = 24
+# Buffers and inverters followed from one scan flop to the next. Repair after placement can
+# string a flop's output through long buffer chains: in r12, after the tree, the next scan input
+# behind u_lane1/u_lane_ingress.decide_register[22]_reg sat 54 buffers down.
+MAXIMUM_HOPS = 256
 
 
 class Nets:

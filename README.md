@@ -34,7 +34,7 @@ GDS or whole sign-off run yet. Every open item stands in `signoff/pending` or in
 | SLVT share of cells | at most 32% | 4.6% | `runs/r12_port_enable_sram_clock.rst` |
 | signal layers | M1 to M7, M8 and M9 power only | flow setting M2 to M7; not routed | `flow/settings.tcl` |
 | static IR drop, each rail | within 3% at 1.25 times the workload (2.4% at it) | not run | |
-| isolation simulation with lane 1 unpowered | lane 0 passes, no always-on output unknown | passes on a placed netlist; not run on a final netlist | `scripts/isolation_sim.py` |
+| isolation simulation with lane 1 unpowered | lane 0 passes, no always-on output unknown | fails on the netlist after hold repair: `scan_out` unknown in functional mode, from always-on chains that end on data registers without a reset; not run on a final netlist | `scripts/isolation_sim.py`, `runs/r12_port_enable_sram_clock.rst` |
 | resync protocol | model-checked before RTL | both models pass (`make model`) | `model/murphi.mk` |
 | testbench | self-checking, from the specification | 9 runs pass; coverage 99.1% of lines and 98.0% of branches; every mutant caught, control logic included | `signoff --only bench,coverage,mutants` in CI |
 
@@ -103,6 +103,9 @@ Open items, each also in `signoff/pending`:
   wait for a routed database.
 - Hold repair after the tree (r12) left setup at -129.4 ps at SS, on lane 1's insert loop, from
   -18.4 ps after setup repair; the flow repairs setup again only at global route.
+- The isolation simulation fails on the netlist after hold repair (r12): `scan_out` is unknown in
+  functional mode from reset on, since the always-on scan chains end on data registers without a
+  reset. The unknown does not come from lane 1.
 - The placed count (99,556) is about twice the 49,000-cell estimate, even at the smallest accepted
   `LEVELS`.
 - A reply still owed by the recovery server from before a lane reset can leave it with one surplus

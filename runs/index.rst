@@ -142,7 +142,7 @@ modes, routing and DRC have not been run yet, so those columns are empty.
      -
    * - ``r12_port_enable_sram_clock.rst``, after the tree
      - 25
-     - hold repair
+     - hold repair; global route stopped
      - -129.4
      - -58.7
      - 9.8 (FF)

@@ -175,3 +175,15 @@ The database after hold repair was written as a netlist (``write_verilog``,
   and is listed as a miss; the stitcher could end each chain on a flop with a
   reset, or the interface could declare ``scan_out`` undefined outside scan
   mode.
+
+Global route
+------------
+
+``flow/global_route.tcl`` on the database after hold repair ran FastRoute's 30
+extra iterations to remove overflow, took the non-default rule off clock nets
+to reduce congestion (``GRT-0273``, from ``lane1_clk`` and
+``clknet_0_lane1_clk`` on), ran 30 more, and started a third round. It was
+stopped after 5,753 s, as r11's was, without an overflow figure: the stage
+writes its congestion report only when it ends. The lane-1 overflow of the
+placement estimate (5,364) was not resolved by the router's own iterations,
+and routing waits for a placement without it.

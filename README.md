@@ -27,7 +27,7 @@ GDS or whole sign-off run yet. Every open item stands in `signoff/pending` or in
 | main clock at SS after the tree | met | -18.4 ps after setup repair; -129.4 ps (TNS -58.7 ns) after hold repair (r12, placement parasitics) | `runs/r12_port_enable_sram_clock.rst` |
 | global route after placement | no overflow | 5,364 overflows in the estimate without layer reserve (r12; r11 had 257), all in lane 1 over and between its third and fourth level SRAMs | `runs/r12_port_enable_sram_clock.rst` |
 | hold at the fast corner | 10 ps | 9.8 ps after hold repair with placement parasitics (r12), 3,342 hold buffers; not measured on a routed database | `runs/r12_port_enable_sram_clock.rst` |
-| clock tree | built from the register tree, SRAMs clocked early | SRAMs 77 to 149 ps ahead of their tree's mean register arrival at SS (r12) | `runs/r12_port_enable_sram_clock.rst` |
+| clock tree | built from the register tree, SRAMs clocked early | SRAMs 77 to 149 ps ahead of their tree's mean register arrival at SS; skew 162.8 ps at SS and 123.1 ps at FF, of which lane 1 arriving 62 ps late is the most (r12, placement parasitics) | `runs/r12_port_enable_sram_clock.rst` |
 | placed standard cells | about 49,000 | 99,556 at `LEVELS` = 25, the value in 25 to 40 nearest the estimate | `runs/r12_port_enable_sram_clock.rst`, `runs/r01_first_synthesis.rst` |
 | starting utilization, each domain | 56% | 56.0% lane 1, 57.3% always-on, taps included, in the frozen outline (floorplan report of r12); 55.9% and 56.7% at freeze (r10) | floorplan reports of r12 and r10 |
 | outline | rectangle, height to width 3:2 | 156.60 x 235.44 um (1.503), fixed in `flow/settings.tcl` | floorplan report of r10 |

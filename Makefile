@@ -6,6 +6,8 @@ SHELL := /bin/bash
 THREADS ?= 8
 # Detailed routing, most of the run time, has a pinned thread count of its own
 ROUTE_THREADS ?= 14
+# Last search-and-repair iteration of detailed routing, from 0; empty runs the router's schedule
+ROUTE_END_ITER ?=
 LEVELS ?= 25
 BUILD ?= build
 DESIGN := book_engine
@@ -15,7 +17,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 export BUILD_DIR := $(BUILD)
-export THREADS ROUTE_THREADS LEVELS FLOW_HOME
+export THREADS ROUTE_THREADS ROUTE_END_ITER LEVELS FLOW_HOME
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -148,7 +150,7 @@ global_route: $(BUILD)/global_route/$(DESIGN).odb
 
 # Detailed route
 $(BUILD)/detail_route/inputs.sha256: $(BUILD)/global_route/$(DESIGN).odb FORCE
-	@flow/stamp.sh $@ $< flow/detail_route.tcl $(FLOW_COMMON) -- ROUTE_THREADS=$(ROUTE_THREADS)
+	@flow/stamp.sh $@ $< flow/detail_route.tcl $(FLOW_COMMON) -- ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/detail_route/inputs.sha256
 	$(call openroad_stage,detail_route)

@@ -14,18 +14,27 @@ set block [ord::get_db_block]
 # Route on the global router's guides, on the global route's layers (detailed_route's own
 # layer options are refused, DRT-0509)
 set_routing_layers -signal $detail_route_bottom_layer-$detail_route_top_layer -clock $clock_layers
-detailed_route -output_drc $out_dir/violations.rpt -verbose 1
+# ROUTE_END_ITER, from the Makefile, stops the search and repair after that iteration (counted
+# from 0); empty runs the router's own schedule to the end.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : ""}]
+set route_options [list -output_drc $out_dir/violations.rpt -verbose 1]
+if {$end_iter ne ""} {
+  lappend route_options -droute_end_iter $end_iter
+  puts "detail_route: search and repair stops after iteration $end_iter"
+}
+detailed_route {*}$route_options
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations left, see $out_dir/violations.rpt"
 
-# Keep a database with violations under its own name, so that the final stage never reads it
-if {$violations > 0} {
-  write_db $out_dir/${design_name}_violations.odb
-  puts "detail_route: ERROR $violations violations, wrote $out_dir/${design_name}_violations.odb"
-  exit 1
-}
+# The routed database is written with any violations left, so that fill, GDS and the whole
+# sign-off run follow; sign-off's design rule check then fails on them, and the count stands in
+# the report below.
 write_db $out_dir/$design_name.odb
-puts "detail_route: wrote $out_dir/$design_name.odb"
+if {$violations > 0} {
+  puts "detail_route: WARNING $violations violations left in $out_dir/$design_name.odb"
+} else {
+  puts "detail_route: wrote $out_dir/$design_name.odb"
+}
 
 # Report the wire length of the signal nets
 set length 0

@@ -96,6 +96,20 @@ foreach {lane channel density} $channel_max_density {
   puts "global_place: lane $lane channel $channel held to $density% of its sites"
 }
 
+# Hold the always-on side strips beside lane 1 to a fifth of their sites for the placer, like the
+# channels above: the plan keeps them for lane 1's port buffers and clamps. Left open, they took
+# 2,731 lane-0 cells in the west strip and about 1,000 in the east one (run r13), whose wires
+# crowded lane 1's north-west corner beside the queue SRAM's pins.
+set strip_max_density 20
+lassign [region_rect $block $lane1_region] rx0 ry0 rx1 ry1
+foreach {sx0 sx1} [list [$core xMin] $rx0 $rx1 [$core xMax]] {
+  set blockage [odb::dbBlockage_create $block $sx0 $ry0 $sx1 $ry1]
+  $blockage setSoft
+  $blockage setMaxDensity $strip_max_density
+  lappend channel_blockages $blockage
+}
+puts "global_place: side strips beside lane 1 held to $strip_max_density% of their sites"
+
 # Place at the target density. The placer's timing-driven and routability modes take no part
 # with a region in the design (the log shows no step of either), so placement is driven by wire
 # length alone; -timing_driven stays for the day it does.

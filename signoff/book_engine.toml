@@ -80,6 +80,22 @@ scheme = "qualified"
 from = ["response_rdata*", "response_error*"]
 reason = "held by register_file from before acknowledge rises until request falls, and taken by the bridge only when its synchronized acknowledge rises"
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = [
+  "recovery*_req_data[37]", "recovery*_req_data[38]", "recovery*_req_data[39]",
+  "recovery*_req_data[40]", "recovery*_req_data[41]", "recovery*_req_data[42]",
+  "recovery*_req_data[43]", "recovery*_req_data[44]", "recovery*_req_data[45]",
+  "recovery*_req_data[46]", "recovery*_req_data[47]", "recovery*_req_data[48]",
+  "recovery*_req_data[49]", "recovery*_req_data[50]", "recovery*_req_data[51]",
+  "recovery*_req_data[52]", "recovery*_req_data[53]", "recovery*_req_data[54]",
+  "recovery*_req_data[55]", "recovery*_req_data[56]", "recovery*_req_data[57]",
+  "recovery*_req_data[58]", "recovery*_req_data[59]", "recovery*_req_data[60]",
+  "recovery*_req_data[61]", "recovery*_req_data[62]", "recovery*_req_data[63]"
+]
+reason = "bits 63 to 37 of a snapshot request are 0 by the request format (Book engine interface description, Recovery port); the lane drives them with constants"
+
 # Power from the sustained workload. The bump feed points of VDD, VDD_L1 and VSS come from
 # signoff/power_sources.toml, which scripts/power_sources.py writes from the final database.
 [power]

@@ -19,13 +19,15 @@ read_constraints $sdc_file
 # tree was sized for M5 wires and M2 and M3 have twice their resistance.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# No layer reserve. With the 10% of route_layer_adjustment (flow/settings.tcl), r13's route after
-# the tree still overflowed after 30 extra rounds, and again after the router took the clock's
-# non-default rule off lane1_clk; with none it converged in 11 rounds at 39% average use. The
-# setting in flow/settings.tcl is no longer read here; it stays until that file next changes,
-# since any change to it runs the whole flow again.
-set global_route_adjustment 0.0
-set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+# Reserve a quarter of M2 and M3 and a tenth of M4, and none above. r13's route with no reserve
+# converged but left M2 and M3 at 44% and 62% use, and its detailed route did not converge. The
+# 10% of route_layer_adjustment (flow/settings.tcl) on every layer did not converge after the
+# tree; that setting is no longer read here, and stays until that file next changes, since any
+# change to it runs the whole flow again. In run r15 this reserve converged in 10 extra rounds after
+# hold repair, with M2's demand at 291,000 and M3's at 504,000 (r13 with none: 354,000 and 632,000).
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.10 M5 0.0 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route, failing on any overflow
 proc route_or_fail {args} {

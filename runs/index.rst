@@ -180,6 +180,26 @@ modes, routing and DRC have not been run yet, so those columns are empty.
      - 207,674 (router's count)
      - 105,285
      -
+   * - ``r15_side_strips.rst``
+     - 25
+     - detailed placement
+     - -63.3
+     - -2.2
+     -
+     - 0
+     -
+     - 99,281
+     -
+   * - ``r15_side_strips.rst``, after the tree
+     - 25
+     - hold repair; global route without overflow
+     - -83.2
+     - -1.9
+     - 9.7 (FF)
+     - 0 (route after the tree, 25% reserve on M2 and M3, 10% on M4)
+     -
+     - 104,175
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

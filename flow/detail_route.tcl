@@ -26,32 +26,19 @@ detailed_route {*}$route_options
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations left, see $out_dir/violations.rpt"
 
-# The routed database is written with any violations left, so that fill, GDS and the whole
-# sign-off run follow; sign-off's design rule check then fails on them, and the count stands in
-# the report below.
+# Report the violations left. The router's log gives the wire length by layer; dbWire's getLength
+# returns a pointer in Tcl, which stopped r15's stage after its database was written, and make then
+# deleted the database.
+set report [open $out_dir/detail_route.rpt w]
+puts $report "Detailed route\n"
+puts $report [format "%-36s %12d" "violations" $violations]
+close $report
+
+# Write the routed database last, with any violations left, so that fill, GDS and the whole sign-off
+# run follow; sign-off's routing check then fails on them.
 write_db $out_dir/$design_name.odb
 if {$violations > 0} {
   puts "detail_route: WARNING $violations violations left in $out_dir/$design_name.odb"
 } else {
   puts "detail_route: wrote $out_dir/$design_name.odb"
 }
-
-# Report the wire length of the signal nets
-set length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  incr length [$wire getLength]
-}
-set dbu [$block getDbUnitsPerMicron]
-set lines {}
-lappend lines "Detailed route"
-lappend lines ""
-lappend lines [format "%-36s %12d" "violations" $violations]
-lappend lines [format "%-36s %12.0f" "signal wire length (um)" [expr {double($length) / $dbu}]]
-set report [open $out_dir/detail_route.rpt w]
-puts $report [join $lines "\n"]
-close $report
-puts [join $lines "\n"]

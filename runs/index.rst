@@ -200,6 +200,16 @@ modes, routing and DRC have not been run yet, so those columns are empty.
      -
      - 104,175
      -
+   * - ``r15_side_strips.rst``, routing
+     - 25
+     - detailed route stopped after three iterations as set; database lost
+     - -96.9
+     - -43.8
+     -
+     - 0 (25% reserve on M2 and M3, 10% on M4)
+     - 101,860 (router's count)
+     - 104,175
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -1,5 +1,5 @@
-r15: lane 1's side strips held for placement, a layer reserve on M2 to M4
-=========================================================================
+r15: lane 1's side strips held for placement, a layer reserve on M2 to M4, routed database lost
+=============================================================================================
 
 The flow of the commit that adds this record, ``LEVELS`` = 25, from an empty
 build folder on a new machine: ``make cts THREADS=8``, ``make global_route
@@ -87,3 +87,86 @@ M2 and M3 carry 291,000 and 504,000 units of demand against r13's 354,000 and
 on the same database; a heavier one (35%, 15%, then 10% and 5% above) had not
 converged after 17 rounds on the placement, and was stopped. The Vt-swap repair
 swapped 1,250 cells.
+
+Detailed route
+--------------
+
+``detailed_route`` on 14 threads with ``-droute_end_iter 2``. Pin access took
+about 11 minutes, and the three search and repair iterations:
+
+.. code-block:: text
+
+   iteration   violations r15   minutes   violations r13
+   0                147,587       49           265,859
+   1                103,198       61           209,113
+   2                101,860       52           207,674
+
+   after iteration 2, by type (M2 / M3 / M4):
+   Short              6,466 /  8,299 /  5,473
+   eolKeepOut        11,376 / 10,516 / 13,208
+   Metal Spacing      1,822 /  9,694 /  2,030
+   EOL                2,517 /  3,347 /  2,198
+   CutSpcTbl (V3, V4) 3,876 /  3,013
+
+   total wire 1,223,328 um: M2 132,583, M3 308,384, M4 210,834, M5 246,379,
+   M6 188,559, M7 136,587; the stage took 10,423 s and 37.8 GB at its peak
+
+The route holds 44 to 51% fewer violations than r13's at each iteration, but it is
+still not converging: the third iteration removed 1.3%. The router's report
+lists 48,944 of them (each type is capped), in 10 um bins, north at the top
+(. none, a digit hundreds, # 1,000 or more):
+
+.. code-block:: text
+
+    230 2#6000000000.00.
+    220 ###061000000000.
+    210 17001#220001100.
+    200 0...0#42..013...
+    190 0...0#33..005...
+    180 0...0922..005...
+    170 0...061000005..0
+    160 0...0#210.006...
+    150 0...0921...16...
+    140 0...0931..002...
+    130 00..011000000...
+    120 1000000000000010
+    110 0000000000000011
+    100 0000000100010010
+     90 0...0120...00..0
+     80 0...0130...11..0
+     70 0...0120..034..0
+     60 0...0000..025..0
+     50 0...0210...10..0
+     40 0...0#61..000..0
+     30 0...1930..010..0
+     20 0...1#31...00...
+     10 0000359100010000
+      0 001343521000000.
+        x = 0 ............ 150 um
+
+Lane 1's north-west corner is still the worst spot, with channel A of both
+lanes (x = 50 to 70 um) next, and lane 1's channel B (x = 110 to 120 um) after
+it. Channel A is not held in global placement, and hold repair fills it.
+
+The routed database was lost. The stage wrote it, then stopped on its own wire
+length report (``Error: detail_route.tcl, 47 expected integer but got
+"_107d1d797d550000_p_uint64_t"``: ``dbWire getLength`` returns a pointer in
+Tcl), and make's ``.DELETE_ON_ERROR`` deleted
+``build/detail_route/book_engine.odb``. The stage now writes only the
+violation count to its report, from the router, and writes the database last.
+Its report and write were run once on a stand-in value; the whole stage was not
+run again.
+
+Not run: fill, GDS, DEF, final netlist, SPEF, the hand-off views, the whole
+sign-off run in every mode, IR drop and the project's scripts on a final
+netlist. A new detailed route takes about three hours at this size, which did
+not fit in the time left.
+
+Next
+----
+
+* Hold channel A of both lanes in global placement, as channel B and the side
+  strips are, and judge it by the global route with this reserve and by the
+  first detailed route iteration.
+* Route again with ``ROUTE_END_ITER`` set, then fill, GDS and the whole
+  sign-off run, however dirty.

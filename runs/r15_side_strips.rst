@@ -157,6 +157,10 @@ violation count to its report, from the router, and writes the database last.
 Its report and write were run once on a stand-in value; the whole stage was not
 run again.
 
+On r15's database after scan stitching, ``signoff run --early`` (5 checks)
+and ``scripts/check_floorplan.py`` pass, and ``signoff run --only
+lock,design,bench`` passes (13 bench items, 107 s).
+
 Not run: fill, GDS, DEF, final netlist, SPEF, the hand-off views, the whole
 sign-off run in every mode, IR drop and the project's scripts on a final
 netlist. A new detailed route takes about three hours at this size, which did

@@ -220,7 +220,7 @@ the port's logic first acts after release.
      - ``pclk``
      - 4.5
      - 0
-     - Low while either half of the bridge is in reset
+     - Low while either half of the bridge is in reset, and outside an access phase
    * - ``apb_pslverr``
      - out
      - 1
@@ -621,7 +621,8 @@ APB access
 
 The bridge takes the address, direction and write data in the setup phase,
 hands the access across to ``clk`` and back, and drives ``pready`` high for one
-``pclk`` cycle with ``prdata`` and ``pslverr``. An access takes 5 ``pclk``
+``pclk`` cycle with ``prdata`` and ``pslverr``. ``pready`` is high only in an access
+phase, from power-up on. An access takes 5 ``pclk``
 cycles, the setup phase and then ``pready`` in the 5th. It takes 6 when its
 setup phase comes straight after the cycle in which the previous access
 completed, because the handshake must first return to idle. You should still

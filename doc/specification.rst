@@ -694,7 +694,8 @@ ORed with the ``clk`` reset.
 No port accepts a transfer while the logic behind it is in reset.
 ``ingressN_tready``, ``recoveryN_snap_ready`` and ``recoveryN_req_valid`` stay
 low in reset and during the sweep, ``egress_tvalid`` stays low in reset, and
-``apb_pready`` stays low while either half of the bridge is in reset. Lane 1's
+``apb_pready`` stays low while either half of the bridge is in reset, and is high
+only in an access phase, even before the first reset reaches the bridge. Lane 1's
 handshakes are also held low by its port enable (see Power).
 
 Each lane's handshakes are gated by a port enable that the top builds from a
@@ -996,11 +997,15 @@ whole row pairs.
 
 Later RTL changes need a reason from a report, a review or a failing test.
 The flow holds this outline fixed (``flow/settings.tcl``) and still reports the
-outline that each synthesis would give. One change has been made since freeze:
-the lane handshakes' port enable (Clocks and resets), for r11's worst placed
-path. It raised the synthesized always-on area by 62 um2, so that the
-starting utilization in the fixed outline is 56.0% in ``PD_LANE1`` and 57.3%
-in ``PD_AON`` (run r12).
+outline that each synthesis would give. Two changes have been made since
+freeze. The first is the lane handshakes' port enable (Clocks and resets), for
+r11's worst placed path. It raised the synthesized always-on area by 62 um2, so
+that the starting utilization in the fixed outline is 56.0% in ``PD_LANE1`` and
+57.3% in ``PD_AON`` (run r12). The second holds ``apb_pready`` to the access
+phase, because sign-off's gate-level simulation of r15's netlists failed from
+random and all-ones starts: the bridge's registers power up unknown, the
+synchronized reset reaches them only at the 2nd ``pclk`` edge, and the bench
+saw ``pready`` high outside an access phase at the 1st.
 
 Macro columns
 -------------

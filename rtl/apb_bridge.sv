@@ -106,8 +106,10 @@ module apb_bridge (
   end
 
   // Drop the response in the first cycle that the synchronized reset is seen,
-  // since the registers clear only at the following edge.
-  assign apb_pready = pready_q && !rst;
+  // since the registers clear only at the following edge. pready is also held to
+  // the access phase, so that it stays low outside one whatever state the registers
+  // power up in before the synchronized reset reaches them.
+  assign apb_pready = pready_q && !rst && access_phase;
   assign apb_pslverr = pslverr_q && !rst;
   assign apb_prdata = prdata_q & {32{!rst}};
 

@@ -66,7 +66,7 @@ and scan rules. Other targets:
 | `make cts` | clock tree, setup repair at SS, hold repair at SS and FF, and the clock report at each corner |
 | `make final` | global route (failing on any overflow) with a repair by Vt swaps alone, detailed route (`ROUTE_END_ITER` stops it after that iteration), fill, and the final database, DEF, netlist and GDS |
 | `make views` | abstract LEF, a Liberty model for each corner, SPEF and the netlist, in `build/views/` |
-| `make signoff` | everything to GDS, the views, the bump-source check, `signoff run signoff/book_engine.toml` and the project's scripts (cell count and Vt share, four-state reset check, isolation simulation, scan shift simulation) |
+| `make signoff` | everything to GDS, the views, the bump-source check, `signoff run signoff/book_engine.toml` and the project's scripts (cell count and Vt share, four-state reset check, isolation simulation, scan shift simulation); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` with the run's figures |
 Each stage writes its database and reports to `build/STAGE/` and is redone only when the content of its
 inputs changes. `THREADS` (default 8) pins the thread count so that runs repeat, and `ROUTE_THREADS`
 (default 14) that of detailed routing.
@@ -94,9 +94,14 @@ The RTL is frozen at the commit that carries this section, with the outline fixe
 3:2 (floorplan report of r10). Later RTL changes need a reason from a report, a review or a failing
 test. The testbench passes on it, and every mutant of the sign-off's draw is caught.
 
-One RTL change has been made since freeze, with its reason: each lane's handshakes are gated by a
-port enable from a register pair of its own instead of the reset register, since r11's worst placed
-path ran through the reset's fanout tree to `recovery0_snap_ready` (`runs/r12_port_enable_sram_clock.rst`).
+Two RTL changes have been made since freeze, each with its reason. Each lane's handshakes are gated
+by a port enable from a register pair of its own instead of the reset register, since r11's worst
+placed path ran through the reset's fanout tree to `recovery0_snap_ready`
+(`runs/r12_port_enable_sram_clock.rst`). `apb_pready` is held to the access phase, since sign-off's
+gate-level simulation of r15's netlists failed from random and all-ones starts: the bench saw `pready`
+high outside an access phase at the first `pclk` edges, before the synchronized reset reached the
+bridge (`runs/r15_side_strips.rst`). On the new RTL, sign-off's bench, coverage and mutants pass, and
+its gate-level simulation of a synthesized netlist passes; no layout has been built from it yet.
 
 Open items, each also in `signoff/pending`:
 

@@ -175,6 +175,8 @@ ci-place: $(BUILD)/scan_stitch/$(DESIGN).odb
 # Continuous integration: sign-off of the function, the flow through global placement,
 # the early sign-off of its constraints and taps, and the floorplan and scan rules
 SIGNOFF ?= signoff
+# Extra arguments of the whole sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -213,7 +215,7 @@ signoff: final views
 	@failed=""; \
 	run() { name=$$1; shift; echo "== signoff: $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run power_sources sh -c '$(PYTHON) scripts/power_sources.py $(BUILD)/final/$(DESIGN).odb $(BUILD)/signoff_scripts/power_sources.toml && diff -I "^# Generated" signoff/power_sources.toml $(BUILD)/signoff_scripts/power_sources.toml'; \
-	run signoff $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN); \
+	run signoff $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN); \
 	run cell_report $(PYTHON) scripts/cell_report.py --odb $(BUILD)/final/$(DESIGN).odb --work $(BUILD)/signoff_scripts/cell_report; \
 	run reset_check $(PYTHON) scripts/reset_check.py $(BUILD)/final/$(DESIGN).v --work $(BUILD)/signoff_scripts/reset_check; \
 	run isolation_simulation $(PYTHON) scripts/isolation_sim.py $(BUILD)/final/$(DESIGN).v --work $(BUILD)/signoff_scripts/isolation_sim; \

@@ -21,6 +21,15 @@ estimate_parasitics -placement
 set known [instance_names $block]
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
+
+# Put a buffer at every signal port, which sign-off's electrical check asks for: r15's whole run
+# found 256 ports that met logic directly. buffer_ports skips inputs under case analysis, so
+# scan_mode's case is lifted for it as scan_en's is above.
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set_case_analysis 0 [get_ports scan_mode]
+set port_buffers [expr {[llength [$block getInsts]] - [dict size $known]}]
+puts "place: $port_buffers port buffers"
 repair_design
 assign_new_cells $block $known
 detailed_placement -max_displacement $legalize_displacement

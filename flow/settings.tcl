@@ -83,6 +83,8 @@ set place_density 0.62
 # first and second level SRAMs, B between the third and fourth), percent of sites left free
 set channel_max_density {1 B 50}
 set signal_layers M2-M7
+# Cell that buffers each signal port
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_layers M4-M7
 set setup_margin_ps 0
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/flow.sdc"}]

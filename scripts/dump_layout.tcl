@@ -87,6 +87,7 @@ puts $out "\"instances\": \[[join $items ",\n"]\],"
 
 # Write the layers that carry wires, signal and supply apart
 set items {}
+set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     set layers {}
     foreach swire [$net getSWires] {
@@ -94,10 +95,14 @@ foreach net [$block getNets] {
             if {![$shape isVia]} { dict set layers [layer_name [$shape getTechLayer]] 1 }
         }
     }
+    # dbWire has no shape list in Tcl, so walk its encoding: every point lies on a wire
+    # of the decoder's current layer
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia]} { dict set layers [layer_name [$shape getTechLayer]] 1 }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in $point_ops} { dict set layers [layer_name [$decoder getLayer]] 1 }
         }
     }
     if {[dict size $layers]} {

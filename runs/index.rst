@@ -5,7 +5,8 @@ Each row is one run of the flow at full size, timed at SS (0.63 V, 100 C) in
 ``func`` with placement parasitics, 38 ps setup uncertainty and 5% derates. Cells are
 the placed count without taps, fill or decap. Rows after the tree are timed with
 propagated clocks and placement parasitics, hold at FF with a 10 ps margin. The scan
-modes, routing and DRC have not been run yet, so those columns are empty.
+modes, routing and DRC were not run before r15, so those columns are empty there; r15's
+last row gives sign-off's own figures on its routed and extracted database.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +211,16 @@ modes, routing and DRC have not been run yet, so those columns are empty.
      - 101,860 (router's count)
      - 104,175
      -
+   * - ``r15_side_strips.rst``, routed once and signed off whole
+     - 25
+     - detailed route stopped after one iteration; fill, GDS, views, whole sign-off run (FAIL)
+     - -267.4 (sign-off, extracted)
+     - -521
+     - -13.1 (FF, sign-off)
+     - 0 (25% reserve on M2 and M3, 10% on M4)
+     - 147,587 (router); 7,652 DRC markers judged by sign-off
+     - 104,175
+     - 13,967
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -1,5 +1,5 @@
-r15: lane 1's side strips held for placement, a layer reserve on M2 to M4, routed database lost
-=============================================================================================
+r15: lane 1's side strips held for placement, a layer reserve on M2 to M4, one routed pass and the whole sign-off run
+=====================================================================================================================
 
 The flow of the commit that adds this record, ``LEVELS`` = 25, from an empty
 build folder on a new machine: ``make cts THREADS=8``, ``make global_route
@@ -161,16 +161,98 @@ On r15's database after scan stitching, ``signoff run --early`` (5 checks)
 and ``scripts/check_floorplan.py`` pass, and ``signoff run --only
 lock,design,bench`` passes (13 bench items, 107 s).
 
-Not run: fill, GDS, DEF, final netlist, SPEF, the hand-off views, the whole
-sign-off run in every mode, IR drop and the project's scripts on a final
-netlist. A new detailed route takes about three hours at this size, which did
-not fit in the time left.
+In that session, fill, GDS, DEF, final netlist, SPEF, the hand-off views, the
+whole sign-off run, IR drop and the project's scripts on a final netlist were
+not run, since a new detailed route of three iterations takes about three hours
+at this size. They were run in the next session, below.
+
+Routed once, GDS and the whole sign-off run
+-------------------------------------------
+
+In a later session, on the same machine and the same database after global
+route, ``make signoff ROUTE_END_ITER=0 THREADS=8`` ran detailed route again,
+stopped after its first iteration, and then fill, the final database, DEF,
+netlist and GDS, the clock reports and the three views. That make was stopped
+as its sign-off step began and was run again with ``SIGNOFF_ARGS=--record``,
+which redid the bump-source check and ran ``signoff run`` whole, recording
+``runs/signoff.csv``. The RTL is r13's, before the ``apb_pready`` change.
+
+.. code-block:: text
+
+   stage              result
+   detailed route     147,587 violations after iteration 0 (as in the first
+                      pass), 3,414 s on 14 threads, 33.4 GB peak
+   final              115,554 fill cells, placement legal, GDS of 208 cells
+                      with the SRAMs as empty cells, 76 s
+   views              SPEF, Liberty model at SS, TT and FF, LEF, netlists
+
+   clock tree on the routed, extracted database (scripts/clock_report.tcl)
+   corner  clock   registers  insertion min / mean / max   skew   buffers
+   SS      clk     10,662     454.9 / 509.9 / 590.2        135.3  1,465
+   SS      pclk        90     190.5 / 198.9 / 214.1         23.6     15
+   FF      clk     10,662     254.0 / 292.7 / 349.5         95.5
+   FF      pclk        90     112.6 / 118.4 / 130.7         18.1
+   SS: lane-1 registers 523.5 mean, always-on 497.6; SRAM clock pins at
+   329.6 to 418.7 ps; worst slew 200.9 ps at the root buffer's input,
+   40.2 ps at a register, 39.4 ps at an SRAM
+
+Sign-off, whole, in the four modes at SS, TT and FF (4,250 s, the routing check
+the longest): SIGNOFF FAIL, 22 checks passed.
+
+.. code-block:: text
+
+   failed      gatesim, routing, drc, lvs, slack, electrical
+   N/A         frozen, antenna, rebuilt, levels, faults, record
+   passed      lock, design, bench, coverage, mutants, size, equiv, rtl,
+               structure, crossings, placement, macros, grid, parasitics,
+               corners, power, ir, clocks, sdc, constrained, exceptions, goals
+
+   setup at SS, func           -267.4 ps, 6,159 of 22,696 endpoints, -521 ns
+   setup at TT / FF, func      -9.6 ps / +105.0 ps
+   setup, scan modes, SS       +21.7 ps
+   hold SS / TT / FF           -21.6 / -8.6 / -13.1 ps (3 / 9 / 28 endpoints)
+   slew                        1,858 pins over 320 ps at SS, worst 790 ps
+   ports without a buffer      256
+   router violations           105,846 (sign-off's count); 30,032 shorts
+   DRC                         7,652 judged markers in 22 rules, 77 of 384 windows
+   LVS                         3,308 shorts in the GDS
+   power                       48.0 mW on the workload, 35.0 of it the SRAMs
+   IR drop                     1.83% (12.8 mV), within 2.4%
+   placed cells                104,175; cell area 13,967 um2
+   wire                        1,223,655 um
+
+The worst setup path runs from ``u_lane1/u_update_control.store_active_q_reg``
+to ``wd_in[127]`` of lane 1's first level SRAM. The worst hold path at SS starts
+at a queue SRAM's read data, whose view is typical only. Gate-level simulation
+failed in every test on the synthesized netlist (random and all-ones starts)
+and on the final netlist from all ones: ``apb_pready`` was high outside an
+access phase at the 1st and 2nd ``pclk`` edges, before the synchronized reset
+reached the bridge. The RTL now holds ``pready`` to the access phase; on it,
+``signoff run --only lock,design,bench,coverage,mutants,gatesim`` passed every
+item but the final netlist's, which was not built. The electrical check also
+found 256 ports that meet logic with no buffer: the flow had no port buffers,
+and placement now adds them (733 on this run's stitched database, in a trial
+session; not run through the flow).
+
+The project's scripts in ``make signoff``, on the final database and netlist:
+
+.. code-block:: text
+
+   power_sources          PASS  the bump sources equal signoff/power_sources.toml
+   cell_report            FAIL  stopped reading the routed database (dbWire has
+                                no getShapes in Tcl); after the dump was changed
+                                to walk the wire encoding, run by hand: PASS,
+                                104,175 cells, SLVT 4.9%, PD_AON 68.6%,
+                                PD_LANE1 65.5%
+   reset_check            PASS  rst_n and presetn, 800 cycles each
+   isolation_simulation   PASS  47,385 lane-1 cells forced unknown, 129 s
+   scan_shift_simulation  PASS  8 chains, 10,752 flops, 498 s
 
 Next
 ----
 
-* Hold channel A of both lanes in global placement, as channel B and the side
-  strips are, and judge it by the global route with this reserve and by the
-  first detailed route iteration.
-* Route again with ``ROUTE_END_ITER`` set, then fill, GDS and the whole
-  sign-off run, however dirty.
+* Route until the router converges. The first iteration's violations gather
+  where the standard-cell area share is highest: channel A of both lanes (0.88
+  to 0.91 after hold repair) and lane 1's north band.
+* Build the new RTL, with the port buffers, through the flow, and repair
+  setup, slew and hold on the routed database as a scripted stage.

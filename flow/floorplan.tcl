@@ -279,53 +279,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place the pins by edge
-set ports {}
-foreach bterm [$block getBTerms] {
-  lappend ports [$bterm getName]
-}
-proc ports_matching {ports args} {
-  set result {}
-  foreach port $ports {
-    foreach pattern $args {
-      if {[string match $pattern $port]} {
-        lappend result $port
-        break
-      }
-    }
-  }
-  return $result
-}
-set die_center_x [expr {$die_width / 2}]
-set egress_span 24.0
-set egress_low [expr {$boundary_y - $egress_span}]
-set egress_high [expr {$boundary_y + $egress_span / 2}]
-set_io_pin_constraint -pin_names [ports_matching $ports ingress0_*] \
-  -region left:[expr {$core_y + 1}]-[expr {$boundary_y - 1}]
-set_io_pin_constraint -pin_names [ports_matching $ports ingress1_*] \
-  -region left:[expr {$boundary_y + 1}]-[expr {$core_y + $core_height - 1}]
-set_io_pin_constraint -pin_names [ports_matching $ports egress_*] \
-  -region right:$egress_low-$egress_high
-set_io_pin_constraint -pin_names [ports_matching $ports recovery0_*] \
-  -region right:[expr {$core_y + 1}]-[expr {$egress_low - 0.5}]
-set_io_pin_constraint -pin_names [ports_matching $ports recovery1_*] \
-  -region right:[expr {$egress_high + 0.5}]-[expr {$core_y + $core_height - 1}]
-set_io_pin_constraint -pin_names {clk} \
-  -region bottom:[expr {$die_center_x - 1}]-[expr {$die_center_x + 1}]
-set_io_pin_constraint -pin_names [ports_matching $ports apb_* pwr_* scan_* rst_n presetn pclk] \
-  -region bottom:*
-set unplaced [ports_matching $ports *]
-foreach group_ports [list ingress0_* ingress1_* egress_* recovery0_* recovery1_* apb_* pwr_* scan_* clk rst_n presetn pclk] {
-  foreach port [ports_matching $ports $group_ports] {
-    set unplaced [lsearch -all -inline -not -exact $unplaced $port]
-  }
-}
-if {[llength $unplaced] > 0} {
-  puts "floorplan: ERROR ports without an edge: $unplaced"
-  exit 1
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Place the pins by edge. Global placement places them again by the placed logic.
+place_ports $block $core_y $core_height $boundary_y $die_width floorplan
 
 # Report the derivation
 set region_area [expr {($core_width - 2 * $side_strip_width) * $region_height}]

@@ -119,6 +119,16 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Place the pins again, now by the placed logic. The placement above skips the pins (-skip_io),
+# and the floorplan placed them with no cell placed, which put both lanes' ingress pins beside the
+# region boundary while each lane's ingress logic lies at the far end of its stripe (run r15).
+set core_y [expr {$core_margin}]
+set core_height [expr {$frozen_south_height + $frozen_region_height}]
+set boundary_y [expr {$core_y + $frozen_south_height}]
+set die_width [expr {$frozen_core_width + 2 * $core_margin}]
+place_ports $block $core_y $core_height $boundary_y $die_width global_place
+puts "global_place: pins placed again by the placed logic"
+
 # Release the array flops, so that the legalizer can settle them among the taps
 foreach inst $array_flops {
   $inst setPlacementStatus PLACED

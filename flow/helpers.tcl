@@ -400,3 +400,60 @@ proc assign_new_cells {block known} {
   }
   puts "place: new cells [dict get $counts lane1] in $lane1_region, [dict get $counts aon] always-on, [dict get $counts moved] moved across the region edge"
 }
+
+# Place the signal pins on the edges that the plan gives each port group: each lane's ingress on
+# the west edge of its own stripe, egress on the east edge at the region boundary, each lane's
+# recovery port on the east edge of its own stripe, and the rest on the south edge. The floorplan
+# places them before any cell is placed, and global placement again once the logic is placed.
+proc port_names_matching {ports args} {
+  set result {}
+  foreach port $ports {
+    foreach pattern $args {
+      if {[string match $pattern $port]} {
+        lappend result $port
+        break
+      }
+    }
+  }
+  return $result
+}
+
+proc place_ports {block core_y core_height boundary_y die_width stage} {
+  global pin_layers_horizontal pin_layers_vertical
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set die_center_x [expr {$die_width / 2}]
+  set egress_span 24.0
+  set egress_low [expr {$boundary_y - $egress_span}]
+  set egress_high [expr {$boundary_y + $egress_span / 2}]
+  set_io_pin_constraint -pin_names [port_names_matching $ports ingress0_*] \
+    -region left:[expr {$core_y + 1}]-[expr {$boundary_y - 1}]
+  set_io_pin_constraint -pin_names [port_names_matching $ports ingress1_*] \
+    -region left:[expr {$boundary_y + 1}]-[expr {$core_y + $core_height - 1}]
+  set_io_pin_constraint -pin_names [port_names_matching $ports egress_*] \
+    -region right:$egress_low-$egress_high
+  set_io_pin_constraint -pin_names [port_names_matching $ports recovery0_*] \
+    -region right:[expr {$core_y + 1}]-[expr {$egress_low - 0.5}]
+  set_io_pin_constraint -pin_names [port_names_matching $ports recovery1_*] \
+    -region right:[expr {$egress_high + 0.5}]-[expr {$core_y + $core_height - 1}]
+  set_io_pin_constraint -pin_names {clk} \
+    -region bottom:[expr {$die_center_x - 1}]-[expr {$die_center_x + 1}]
+  set_io_pin_constraint -pin_names [port_names_matching $ports apb_* pwr_* scan_* rst_n presetn pclk] \
+    -region bottom:*
+  set unplaced [port_names_matching $ports *]
+  foreach group_ports [list ingress0_* ingress1_* egress_* recovery0_* recovery1_* apb_* pwr_* scan_* clk rst_n presetn pclk] {
+    foreach port [port_names_matching $ports $group_ports] {
+      set unplaced [lsearch -all -inline -not -exact $unplaced $port]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    puts "$stage: ERROR ports without an edge: $unplaced"
+    exit 1
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}

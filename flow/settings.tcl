@@ -56,7 +56,10 @@ set core_margin 2.16
 set side_strip_width 4.32
 set macro_height 84.0
 set macro_width 16.72
-set halo_pin_side 3.24
+# A keep-out of 1.08 um on every side of a macro. r15 kept 3.24 um on the pin side, which left
+# 1,360 um2 of each stripe empty while the channels ended at 0.88 to 0.91 of their area in cells
+# and were cut to 83% of the width that the target utilization asks for.
+set halo_pin_side 1.08
 set halo_back_side 1.08
 set halo_vertical 1.08
 set tap_distance 20

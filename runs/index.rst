@@ -221,6 +221,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 147,587 (router); 7,652 DRC markers judged by sign-off
      - 104,175
      - 13,967
+   * - ``r16_channel_hold.rst``
+     - 25
+     - detailed placement; stopped in setup repair after the tree
+     - -219.9
+     - -17.5
+     -
+     - 66,134
+     -
+     - 99,858
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

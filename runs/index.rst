@@ -231,6 +231,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      - 99,858
      -
+   * - ``r18_halo_pins.rst``
+     - 25
+     - detailed placement
+     - -39.0
+     - -0.41
+     -
+     - 0
+     -
+     - 98,411
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -1,0 +1,67 @@
+r18: narrower macro halos, pins placed by the logic, port buffers and the new RTL
+=================================================================================
+
+The flow of commit 1c4ebaa, ``LEVELS`` = 25, in a separate work
+tree and build folder: ``make global_route THREADS=8``. The RTL holds
+``apb_pready`` to the access phase. (r17 was the same flow without the halo
+change; it was stopped in global placement and superseded by this run.)
+
+Cause
+-----
+
+r15's detailed route left its violations where cells were densest: both lanes'
+channel A (0.86 to 0.89 of its area in cells after placement) and lane 1's north
+band. r16 showed that the array's logic belongs next to its flops. The
+floorplan had cut both channels to 83% of the width that the target
+utilization asks for, since the 3.24 um keep-out on each macro's pin side left
+about 1,400 um2 of each stripe empty. Global placement also ignored the pins
+(``-skip_io``), and the floorplan had placed them with no cell placed: both
+lanes' 128 ingress data pins sat beside the region boundary, while each lane's
+ingress logic lay at the far end of its stripe. Sign-off's electrical check
+found 256 ports with no buffer.
+
+What changed
+------------
+
+* Macros keep 1.08 um free on every side (``halo_pin_side`` was 3.24). The
+  floorplan now gives channel A 29.54 um and channel B 16.63 um, the full width
+  at the target utilization (r15: 24.57 and 13.82), and the west logic 9.18 um.
+* Global placement places the pins again by the placed logic, on the same edges
+  and spans (``place_ports`` in ``flow/helpers.tcl``, shared with the
+  floorplan, whose pins are unchanged).
+* Placement buffers every signal port: 733 ``BUFx4_ASAP7_75t_R``.
+* ``apb_pready`` is held to the access phase.
+
+Placement
+---------
+
+.. code-block:: text
+
+                                              r15          r18
+   global placement (s)                       1,100        259
+   channel A / B width (um)                   24.57/13.82  29.54/16.63
+   side strip cells after placement, west/east 636/617     538/591
+   WNS at SS, func (ps)                       -63.3        -39.0
+   TNS at SS (ns)                             -2.2         -0.41
+   placed cells                               99,281       98,411
+   SLVT share                                 3.3%         2.4%
+   lane 1 / always-on utilization             0.635/0.656  0.627/0.646
+   estimated route: wire length (um)          1,287,438    1,121,407
+   estimated route: use (M2 / M3 / M4)        42/60/33%    41/56/28%
+   estimated route: use, all layers           35.4%        30.8%
+   place stage (s)                            2,651        1,447
+
+Cells over the channels' area (taps left out):
+
+.. code-block:: text
+
+   run  database         lane 0 A  lane 0 B  lane 1 A  lane 1 B (held to 50%)
+   r15  global place       0.76      0.75      0.74      0.67
+   r18  global place       0.67      0.67      0.64      0.41
+   r15  place              0.89      0.87      0.86      0.77
+   r18  place              0.77      0.76      0.73      0.46
+
+The worst placed paths now start at ``ingress1_tvalid`` and end in lane 1's
+decode registers (-39.0 ps, 8 levels). Lane 1's channel B, still held to 50% in
+global placement, ends at 0.46: with the wider channel the hold is no longer
+needed.

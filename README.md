@@ -62,7 +62,7 @@ and scan rules. Other targets:
 | target | result |
 |---|---|
 | `make synth` | `build/synth/book_engine.v` and the cell report |
-| `make place` | floorplan, scan swap, power grid, global placement, scan stitching, repair and detailed placement, with `build/place/place.rpt` and the worst paths |
+| `make place` | floorplan, scan swap, power grid, global placement with the pins placed again by the placed logic, scan stitching, port buffers, repair and detailed placement, with `build/place/place.rpt` and the worst paths |
 | `make model` | both Murphi models of the resync protocol (outside CI) |
 | `make cts` | clock tree, setup repair at SS, hold repair at SS and FF, and the clock report at each corner |
 | `make final` | global route (failing on any overflow) with a repair by Vt swaps alone, detailed route (`ROUTE_END_ITER` stops it after that iteration), fill, and the final database, DEF, netlist and GDS |

@@ -241,6 +241,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      - 98,411
      -
+   * - ``r18_halo_pins.rst``, after the tree
+     - 25
+     - hold repair; global route without overflow
+     - -23.1
+     - -0.29
+     - 8.1 (FF)
+     - 0 (route after the tree, 25% reserve on M2 and M3, 10% on M4)
+     -
+     - 103,857
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -65,3 +65,68 @@ The worst placed paths now start at ``ingress1_tvalid`` and end in lane 1's
 decode registers (-39.0 ps, 8 levels). Lane 1's channel B, still held to 50% in
 global placement, ends at 0.46: with the wider channel the hold is no longer
 needed.
+
+Clock tree and repair
+---------------------
+
+.. code-block:: text
+
+                                              r15          r18
+   clock buffers                              1,470        1,487
+   cts stage (s)                              716          539
+   setup repair after the tree: WNS (ps)      -59.8        -18.1
+   setup repair after the tree: TNS (ns)      -0.19        -0.13
+   hold repair: cells added                   3,131        3,843
+   after hold repair: WNS at SS (ps)          -83.2        -23.1
+   after hold repair: worst hold SS / FF (ps) 7.5 / 9.7    10.6 / 8.1
+   cts_repair + hold_repair (s)               2,060+1,982  990+1,174
+
+   clock report after hold repair (scripts/clock_report.tcl, placement parasitics)
+                                              r15          r18
+   clk skew at SS / FF (ps)                   142.5/102.3  176.9/120.9
+   clk mean arrival at SS, lane 1 / other     558.6/523.4  594.6/521.4
+   worst register clock slew at SS (ps)                    94.2
+   SRAM clock pins at SS (ps)                              361 to 493
+
+Hold at FF ends 1.9 ps inside the flow's 10 ps margin, and lane 1's registers
+now arrive 73 ps after the always-on ones on average (r15: 35), so skew is
+worse. The worst register clock slew, 94.2 ps at SS, is on a lane-1 working
+array flop.
+
+Global route
+------------
+
+.. code-block:: text
+
+                                              r15          r18
+   stage (s)                                  1,067        246
+   extra rounds to no overflow                10           1
+   use, all layers (with the reserve)         44.3%        36.0%
+   M2 / M3 demand                             291,339 /    273,719 /
+                                              503,506      462,480
+   wire length (um)                           1,421,140    1,161,416
+   WNS at SS before / after Vt swaps (ps)     n/a / -96.9  -195.4 / -132.2
+   TNS at SS after Vt swaps (ns)              -43.8        -32.5
+   cells swapped to another Vt                1,250        1,144
+
+The route converges at once, with a fifth less wire than r15's. Setup reads
+worse with global-route parasitics than with placement parasitics (-20.6 ps on
+the same database, read again in a trial session). The worst path runs from
+``u_lane0/u_lane_ingress.decode_instrument[0]_reg`` through 15 buffers and
+an inverter to a ``BUFx16f`` that drives 112 loads and 98.9 fF; the next stage
+takes 236.7 ps, the wire of that net. The stage's repair swaps Vt only, so
+that the route stays valid, and cannot buffer it.
+
+Not run: detailed route, fill, GDS and sign-off on r18, which did not fit in
+the session; ``signoff run --early`` (5 checks) and
+``scripts/check_floorplan.py`` pass on r18's database after scan stitching.
+
+Next
+----
+
+* Route r18 in detail from its global route, then fill, GDS and the whole
+  sign-off run.
+* Repair setup with buffers after global route, or on the routed database,
+  for the instrument decode's fanout in the ingress and the level SRAMs'
+  write-data select.
+* Lane 1's channel B hold (50%) can go: that channel now ends at 0.46.

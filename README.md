@@ -18,7 +18,10 @@ global route after the tree has no overflow (r15). Detailed routing does not con
 as set after one iteration with 147,587 violations, and went on to fill, GDS, the hand-off views and
 the whole sign-off run in every mode, which ends SIGNOFF FAIL: 22 checks pass, and gatesim, routing,
 drc, lvs, slack and electrical fail (`runs/r15_side_strips.rst`, figures in `runs/signoff.csv`).
-The project's scripts pass on r15's final netlist. Every open item stands in `signoff/pending`.
+The project's scripts pass on r15's final netlist. r18, with 1.08 um macro halos that give both
+channels their full width, pins placed by the placed logic, port buffers and the current RTL, has
+reached global route without overflow and with a fifth less wire (`runs/r18_halo_pins.rst`); it has not
+been routed in detail. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,11 +30,11 @@ The project's scripts pass on r15's final netlist. Every open item stands in `si
 | update period, each lane | at most 40 cycles | 34 cycles | bench `workload` (`bench_update_cycles`) |
 | latency, handshake to top of book | at most 40 cycles | 38 cycles | bench `workload` (`bench_verdict_latency_cycles`) |
 | main clock at SS, 0.63 V, 100 C, after placement | 1.25 ns, 38 ps setup uncertainty, 5% OCV; within -62 ps at this stage | WNS -39.0 ps, TNS -0.41 ns (r18, wider channels and pins placed by the logic); r15 -63.3 ps | `runs/r18_halo_pins.rst` |
-| main clock at SS after the tree | met | -59.8 ps after setup repair; -83.2 ps (TNS -1.9 ns) after hold repair (r15, placement parasitics); -96.9 ps (TNS -43.8 ns) after global route; -267.4 ps (TNS -521 ns) in sign-off on the unfinished route | `runs/r15_side_strips.rst` |
-| global route | no overflow | none after the tree, at 44.3% average use with a 25% reserve on M2 and M3 and 10% on M4, in 10 extra rounds (r15); the estimate after placement has none either | `runs/r15_side_strips.rst` |
+| main clock at SS after the tree | met | r18: -18.1 ps after setup repair, -23.1 ps after hold repair (placement parasitics), -132.2 ps (TNS -32.5 ns) after global route and its Vt swaps. r15: -96.9 ps after global route, -267.4 ps (TNS -521 ns) in sign-off on its unfinished route | `runs/r18_halo_pins.rst`, `runs/r15_side_strips.rst` |
+| global route | no overflow | none after the tree, at 36.0% average use with a 25% reserve on M2 and M3 and 10% on M4, in one extra round (r18; r15 44.3% in 10 rounds) | `runs/r18_halo_pins.rst` |
 | detailed route | no violation | 101,860 after three iterations, not converging; 147,587 after the one iteration that went on to GDS and sign-off (r15) | `runs/r15_side_strips.rst` |
 | hold, every corner | not negative in sign-off; the flow repairs to 10 ps | 9.7 ps at FF after hold repair with placement parasitics, 3,131 hold buffers; in sign-off on the unfinished route -21.6 ps at SS, -8.6 at TT, -13.1 at FF (r15) | `runs/r15_side_strips.rst` |
-| clock tree | built from the register tree, SRAMs clocked early | on the routed, extracted database: skew 135.3 ps at SS and 95.5 ps at FF, SRAM clock pins at 330 to 419 ps against a register mean of 510 ps at SS; sign-off's clock check passes (r15) | `runs/r15_side_strips.rst` |
+| clock tree | built from the register tree, SRAMs clocked early | on r15's routed, extracted database: skew 135.3 ps at SS and 95.5 ps at FF, SRAM clock pins at 330 to 419 ps against a register mean of 510 ps at SS; sign-off's clock check passes. r18 after hold repair: skew 176.9 ps at SS, lane 1 arriving 73 ps after the always-on registers | `runs/r15_side_strips.rst`, `runs/r18_halo_pins.rst` |
 | placed standard cells | about 49,000 | 99,281 after placement and 104,175 after routing at `LEVELS` = 25, the value in 25 to 40 nearest the estimate (r15) | `runs/r15_side_strips.rst`, `runs/r01_first_synthesis.rst` |
 | starting utilization, each domain | 56% | 56.0% lane 1, 57.3% always-on, taps included, in the frozen outline (floorplan report of r12); 55.9% and 56.7% at freeze (r10) | floorplan reports of r12 and r10 |
 | outline | rectangle, height to width 3:2 | 156.60 x 235.44 um (1.503), fixed in `flow/settings.tcl` | floorplan report of r10 |

@@ -251,6 +251,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      - 103,857
      -
+   * - ``r18_halo_pins.rst``, routing
+     - 25
+     - detailed route stopped after one iteration as set
+     - -132.2 (global route)
+     - -32.5
+     -
+     - 0 (25% reserve on M2 and M3, 10% on M4)
+     - 57,208 (router's count)
+     - 103,857
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -117,15 +117,59 @@ an inverter to a ``BUFx16f`` that drives 112 loads and 98.9 fF; the next stage
 takes 236.7 ps, the wire of that net. The stage's repair swaps Vt only, so
 that the route stays valid, and cannot buffer it.
 
-Not run: detailed route, fill, GDS and sign-off on r18, which did not fit in
-the session; ``signoff run --early`` (5 checks) and
-``scripts/check_floorplan.py`` pass on r18's database after scan stitching.
+Detailed route
+--------------
+
+``make detail_route THREADS=8 ROUTE_END_ITER=0`` (14 threads), stopped after
+the first iteration as set:
+
+.. code-block:: text
+
+                                              r15          r18
+   violations after iteration 0               147,587      57,208
+   stage (s)                                  3,414        2,305
+   peak memory (GB)                           33.4         32.4
+
+   r18's violations that the router's report lists (46,209; each type is
+   capped), in 10 um bins, north at the top (. none, a digit hundreds):
+
+    230 000001000000000.
+    220 0211121233122100
+    210 1111242412372100
+    200 00..1222...11.00
+    190 00..1322...11.00
+    180 00..0221...01.00
+    170 10..0111...11.00
+    160 10..012100001000
+    150 00..1221...10.00
+    140 00.01221...00.00
+    130 1000121200011000
+    120 0122111323221020
+    110 0011111212121110
+    100 2222222223232221
+     90 10..0223...11.00
+     80 10..0333...32.00
+     70 10..0331...33.00
+     60 10..0221...22.00
+     50 10..0221...22000
+     40 10..0532.0012.00
+     30 10..04310..23.00
+     20 10..04320..11.00
+     10 1100223512121000
+      0 1112221323211000
+        x = 0 ............ 150 um
+
+No 10 um bin holds 1,000 or more (r15 had 17 such bins after its third
+iteration, most in lane 1's north-west corner and in channel A). Later
+iterations, fill, GDS and the sign-off run were not run on r18 in this
+session. ``signoff run --early`` (5 checks) and ``scripts/check_floorplan.py``
+pass on r18's database after scan stitching.
 
 Next
 ----
 
-* Route r18 in detail from its global route, then fill, GDS and the whole
-  sign-off run.
+* Route r18 to the end from its global route (a full schedule, not one
+  iteration), then fill, GDS and the whole sign-off run.
 * Repair setup with buffers after global route, or on the routed database,
   for the instrument decode's fanout in the ingress and the level SRAMs'
   write-data select.

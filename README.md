@@ -20,8 +20,9 @@ the whole sign-off run in every mode, which ends SIGNOFF FAIL: 22 checks pass, a
 drc, lvs, slack and electrical fail (`runs/r15_side_strips.rst`, figures in `runs/signoff.csv`).
 The project's scripts pass on r15's final netlist. r18, with 1.08 um macro halos that give both
 channels their full width, pins placed by the placed logic, port buffers and the current RTL, has
-reached global route without overflow and with a fifth less wire (`runs/r18_halo_pins.rst`); it has not
-been routed in detail. Every open item stands in `signoff/pending`.
+reached global route without overflow and with a fifth less wire, and its first detailed-route
+iteration leaves 57,208 violations against r15's 147,587 (`runs/r18_halo_pins.rst`); it has not been
+routed to the end. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ been routed in detail. Every open item stands in `signoff/pending`.
 | main clock at SS, 0.63 V, 100 C, after placement | 1.25 ns, 38 ps setup uncertainty, 5% OCV; within -62 ps at this stage | WNS -39.0 ps, TNS -0.41 ns (r18, wider channels and pins placed by the logic); r15 -63.3 ps | `runs/r18_halo_pins.rst` |
 | main clock at SS after the tree | met | r18: -18.1 ps after setup repair, -23.1 ps after hold repair (placement parasitics), -132.2 ps (TNS -32.5 ns) after global route and its Vt swaps. r15: -96.9 ps after global route, -267.4 ps (TNS -521 ns) in sign-off on its unfinished route | `runs/r18_halo_pins.rst`, `runs/r15_side_strips.rst` |
 | global route | no overflow | none after the tree, at 36.0% average use with a 25% reserve on M2 and M3 and 10% on M4, in one extra round (r18; r15 44.3% in 10 rounds) | `runs/r18_halo_pins.rst` |
-| detailed route | no violation | 101,860 after three iterations, not converging; 147,587 after the one iteration that went on to GDS and sign-off (r15) | `runs/r15_side_strips.rst` |
+| detailed route | no violation | 57,208 after one iteration (r18), against r15's 147,587; r15 left 101,860 after three iterations, not converging | `runs/r18_halo_pins.rst`, `runs/r15_side_strips.rst` |
 | hold, every corner | not negative in sign-off; the flow repairs to 10 ps | 9.7 ps at FF after hold repair with placement parasitics, 3,131 hold buffers; in sign-off on the unfinished route -21.6 ps at SS, -8.6 at TT, -13.1 at FF (r15) | `runs/r15_side_strips.rst` |
 | clock tree | built from the register tree, SRAMs clocked early | on r15's routed, extracted database: skew 135.3 ps at SS and 95.5 ps at FF, SRAM clock pins at 330 to 419 ps against a register mean of 510 ps at SS; sign-off's clock check passes. r18 after hold repair: skew 176.9 ps at SS, lane 1 arriving 73 ps after the always-on registers | `runs/r15_side_strips.rst`, `runs/r18_halo_pins.rst` |
 | placed standard cells | about 49,000 | 99,281 after placement and 104,175 after routing at `LEVELS` = 25, the value in 25 to 40 nearest the estimate (r15) | `runs/r15_side_strips.rst`, `runs/r01_first_synthesis.rst` |
@@ -109,12 +110,11 @@ its gate-level simulation of a synthesized netlist passes; no layout has been bu
 
 Open items; each sign-off miss also stands in `signoff/pending`:
 
-- Routing has not finished. r15's global route after the tree has no overflow, with lane 1's side
-  strips and channel B held below the target density in global placement and a 25% reserve on M2 and
-  M3. Detailed routing does not converge: 147,587 violations after the first iteration, 101,860 after
-  the third, at about 55 minutes an iteration, most in lane 1's north-west corner and in both lanes'
-  channel A, whose standard-cell area share is 0.88 to 0.91 after hold repair. The DRC and LVS
-  misses of the whole sign-off run come from this unfinished route.
+- Routing has not finished. r15's detailed route did not converge (101,860 violations after three
+  iterations), most in lane 1's north-west corner and both lanes' channel A, whose standard-cell area
+  share was 0.88 to 0.91. r18 gives the channels their full width and places the pins by the logic:
+  its first iteration leaves 57,208, spread evenly. The DRC and LVS misses of the whole sign-off run
+  come from r15's unfinished route.
 - Setup misses at SS: -83.2 ps after hold repair, -96.9 ps after global route, and -267.4 ps (TNS
   -521 ns) in sign-off on the unfinished route, with 1,858 pins over the slew limit. Hold misses by
   up to 21.6 ps in sign-off. There is no repair on the routed database yet.

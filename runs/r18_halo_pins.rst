@@ -159,7 +159,7 @@ the first iteration as set:
       0 1112221323211000
         x = 0 ............ 150 um
 
-No 10 um bin holds 1,000 or more (r15 had 17 such bins after its third
+No 10 um bin holds 1,000 or more (r15 had 10 such bins after its third
 iteration, most in lane 1's north-west corner and in channel A). Later
 iterations, fill, GDS and the sign-off run were not run on r18 in this
 session. ``signoff run --early`` (5 checks) and ``scripts/check_floorplan.py``

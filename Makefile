@@ -258,6 +258,16 @@ $(BUILD)/views/.%.done: $(BUILD)/final/$(DESIGN).odb flow/views.tcl upf/$(DESIGN
 	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(BUILD)/views/views_$*.log
 	@touch $@
 
+# Toggle rates of the bench's workload on the RTL, for the typical power of the IR view
+ACTIVITY := $(BUILD)/activity/workload_activity.txt
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(ACTIVITY): design.json $(RTL_FILES) $(BENCH_FILES) sim/fakeram_256x128.v $(wildcard tests/cases/workload_*.hex) scripts/workload_activity.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/workload_activity.py --work $(@D) --out $@ 2>&1 | tee $(@D)/workload_activity.log
+
+$(BUILD)/views/.TT.done: $(ACTIVITY)
+
 # IR drop of each rail, fed at the bumps that scripts/power_sources.py places on the final database
 $(BUILD)/views/ir/power_sources.toml: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.py
 	@mkdir -p $(@D)

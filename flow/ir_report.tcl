@@ -124,7 +124,7 @@ if {abs($total_typical - $design_typical) > 0.005 * $design_typical} {
   puts "ir: ERROR the instances add up to $total_typical W, the design report gives $design_typical W"
   exit 1
 }
-puts [format "ir: %d instances, %.2f mW at TT with the default activity, %.2f mW with each SRAM at %.1f mW and scaled by %.2f" \
+puts [format "ir: %d instances, %.2f mW at TT with the workload's activity, %.2f mW with each SRAM at %.1f mW and scaled by %.2f" \
   $matched [expr {$total_typical * 1e3}] [expr {$total_scaled * 1e3}] [expr {$sram_watts * 1e3}] $workload_scale]
 
 # Read the feed points of each net
@@ -278,7 +278,7 @@ foreach {net volts} $rails {
 # Write the report
 set handle [open $out_dir/ir_report.txt w]
 puts $handle "Static IR drop of $odb_file"
-puts $handle [format "Power: %.2f mW at TT with every net but the clocks at 0.2 toggles a cycle (SRAMs by their Liberty)," [expr {$total_typical * 1e3}]]
+puts $handle [format "Power: %.2f mW at TT with the activity of the bench's workload run on the RTL (SRAMs by their Liberty)," [expr {$total_typical * 1e3}]]
 puts $handle [format "%.2f mW with each SRAM at %.1f mW, %.2f mW scaled by %.2f for the report." \
   [expr {$total_scaled / $workload_scale * 1e3}] [expr {$sram_watts * 1e3}] [expr {$total_scaled * 1e3}] $workload_scale]
 puts $handle "Supply: $supply_volts V, the UPF's supply state and the typical Liberty's voltage."

@@ -118,12 +118,85 @@ if {![file exists $lib_file] || [file size $lib_file] == 0} {
 }
 puts "views: wrote $lib_file"
 
-# Write each instance's typical power for the IR report. The project has no activity
-# file from a simulation, so every net that is not a clock toggles 0.2 times a cycle.
+# Write each instance's typical power for the IR report, with the activity of the workload
 if {$corner eq "TT"} {
   set ir_dir $out_dir/ir
   file mkdir $ir_dir
-  set_power_activity -global -activity 0.2 -duty 0.5
+
+  # Read the toggle rates of the RTL's signal bits
+  set activity_file $build_dir/activity/workload_activity.txt
+  if {![file exists $activity_file]} {
+    puts "views: ERROR no workload activity at $activity_file"
+    exit 1
+  }
+  set rates {}
+  set handle [open $activity_file]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] ne "#" && [llength $line] == 3} {
+      dict set rates [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  close $handle
+  puts "views: read [dict size $rates] signal bits from $activity_file"
+
+  # Annotate the register outputs. A register is named after the RTL signal it holds, as in
+  # u_lane0/u_lane_ingress.decode_instrument[0]_reg, and the scan flops give it inverted on QN.
+  set registers 0
+  set annotated 0
+  set toggles 0.0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} {
+      continue
+    }
+    incr registers
+    regsub {_reg$} [string map {/ .} [get_full_name [get_cells -of_objects $pin]]] {} key
+    if {![dict exists $rates $key]} {
+      continue
+    }
+    lassign [dict get $rates $key] activity duty
+    if {[get_property $pin lib_pin_name] eq "QN"} {
+      set duty [expr {1.0 - $duty}]
+    }
+    set_power_activity -pins $pin -activity $activity -duty $duty
+    incr annotated
+    set toggles [expr {$toggles + $activity}]
+  }
+
+  # Annotate the SRAMs' read data and the clock gates' enables. The timer scales a gated
+  # clock's activity by the duty of its enable, so the enables set the gated trees' power.
+  set cell_pins 0
+  set sram_data [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "direction == output"]
+  set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+  foreach pin [concat $sram_data $gate_enables] {
+    set key [string map {/ .} [get_full_name $pin]]
+    if {[dict exists $rates $key]} {
+      lassign [dict get $rates $key] activity duty
+      set_power_activity -pins $pin -activity $activity -duty $duty
+      incr cell_pins
+    }
+  }
+
+  # Annotate the input ports, the clocks keeping their own activity
+  set inputs 0
+  foreach port [all_inputs -no_clocks] {
+    set key [get_full_name $port]
+    if {[dict exists $rates $key]} {
+      lassign [dict get $rates $key] activity duty
+      set_power_activity -input_ports $port -activity $activity -duty $duty
+      incr inputs
+    }
+  }
+
+  # Stop where the names no longer match. The logic between the annotated pins takes its
+  # activity from them, and an unmatched register from its data input.
+  if {$registers == 0 || $annotated < 0.9 * $registers} {
+    puts "views: ERROR the workload gives $annotated of $registers register outputs, less than 90%"
+    exit 1
+  }
+  puts [format "views: the workload gives %d of %d register outputs (%.1f%%, mean %.4f toggles a cycle), %d of %d SRAM outputs and clock-gate enables and %d input ports" \
+    $annotated $registers [expr {100.0 * $annotated / $registers}] [expr {$toggles / $annotated}] \
+    $cell_pins [expr {[llength $sram_data] + [llength $gate_enables]}] $inputs]
+  report_activity_annotation > $ir_dir/activity_TT.rpt
   report_power > $ir_dir/power_TT.rpt
   report_power -instances [get_cells *] -digits 6 > $ir_dir/instance_power_TT.txt
   puts "views: wrote the power of every instance at TT to $ir_dir/instance_power_TT.txt"

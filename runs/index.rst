@@ -392,6 +392,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      - 104,586
      -
+   * - ``r30_workload_activity.rst``
+     - 25
+     - the IR view's activity from the bench's workload run on the RTL, read on r22's global-route database at TT: 41.1 mW against 67.5 mW at 0.2 toggles a cycle, 95.0% of the register outputs matched
+     -
+     -
+     -
+     -
+     -
+     - 104,586
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -125,8 +125,9 @@ Open items; each sign-off miss also stands in `signoff/pending`:
 - The whole sign-off run was last made on r15 (older RTL and flow, routed for one iteration): gatesim,
   routing, drc, lvs, slack and electrical fail there. The views and the isolation and power sequence
   simulations have been built and run on r15's database only (`runs/r24_views.rst`,
-  `runs/r25_isolation_proof.rst`); the IR view uses a default activity of 0.2, which overstates the
-  cells' power against sign-off's workload.
+  `runs/r25_isolation_proof.rst`). The IR view now takes its activity from the bench's workload run
+  on the RTL (`runs/r30_workload_activity.rst`: 41.1 mW at TT on r22's global-route database against
+  67.5 mW at 0.2 toggles a cycle), and has not been run on a final database since.
 - A reply still owed by the recovery server from before a lane reset can leave it with one surplus
   request per reset. The Murphi model shows that this is bounded and never corrupts a book; a fix needs
   a request tag in the recovery protocol.

@@ -402,6 +402,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      - 104,586
      -
+   * - ``r31_detail_route.rst``, r22b
+     - 25
+     - detailed route of r22b with the router's full schedule on 14 threads: nine iterations, 2 h 6 min
+     -
+     -
+     -
+     - 0 (50% reserve on M2, 45% on M3, 10% on M4)
+     - 0 (router's count; 45,967 after iteration 0)
+     - 104,586
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -255,6 +255,26 @@ proc repair_pass {odb_in corner odb_out} {
 
   set counts [place_and_unroute $block $cells_before $pins_before $corner]
   global_route -end_incremental -congestion_report_file $out_dir/congestion_$corner.rpt
+
+  # List the nets that the incremental route ripped up too. It reroutes some untouched nets
+  # around the changed ones and drops their detailed wires (25 in r32's SS pass).
+  set changed [read_net_list $out_dir/nets_$corner.txt]
+  set ripped {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && ![dict exists $changed [$net getName]]} {
+      lappend ripped [$net getName]
+    }
+  }
+  if {[llength $ripped] > 0} {
+    set handle [open $out_dir/nets_$corner.txt a]
+    puts $handle [join [lsort $ripped] "\n"]
+    close $handle
+  }
+  dict set counts ripped [llength $ripped]
+  puts "eco: the incremental route left [llength $ripped] more nets without wires"
   write_db $odb_out
   set handle [open $out_dir/counts_$corner.txt w]
   dict for {key value} $counts {
@@ -381,7 +401,7 @@ proc write_summary {} {
     }
   }
   foreach corner {slow fast} {
-    set counts($corner) [read_figures $out_dir/counts_$corner.txt {added removed resized nets}]
+    set counts($corner) [read_figures $out_dir/counts_$corner.txt {added removed resized nets ripped}]
   }
   set route [read_figures $out_dir/counts_route.txt {nets retried attempts violations}]
   if {![file exists $out_dir/../detail_route/detail_route.rpt]} {
@@ -419,6 +439,7 @@ proc write_summary {} {
     lappend lines [format "%-40s %12d" "cells removed, $label" [dict get $counts($corner) removed]]
     lappend lines [format "%-40s %12d" "cells resized, $label" [dict get $counts($corner) resized]]
     lappend lines [format "%-40s %12d" "nets changed, $label" [dict get $counts($corner) nets]]
+    lappend lines [format "%-40s %12d" "nets ripped by the global route, $label" [dict get $counts($corner) ripped]]
   }
   lappend lines [format "%-40s %12d" "cells added" [expr {[dict get $counts(slow) added] + [dict get $counts(fast) added]}]]
   lappend lines [format "%-40s %12d" "nets rerouted" [expr {[dict get $route nets] + [dict get $route retried]}]]

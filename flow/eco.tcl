@@ -257,15 +257,17 @@ proc repair_pass {odb_in corner odb_out} {
   global_route -end_incremental -congestion_report_file $out_dir/congestion_$corner.rpt
 
   # List the nets that the incremental route ripped up too. It reroutes some untouched nets
-  # around the changed ones and drops their detailed wires (25 in r32's SS pass).
+  # around the changed ones and drops their detailed wires (25 in r32's SS pass). The FF pass
+  # leaves out the nets that the SS pass listed.
   set changed [read_net_list $out_dir/nets_$corner.txt]
   set ripped {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    if {[$net getWire] eq "NULL" && ![dict exists $changed [$net getName]]} {
-      lappend ripped [$net getName]
+    set name [$net getName]
+    if {[$net getWire] eq "NULL" && ![dict exists $changed $name] && ![dict exists $unrouted_allowed $name]} {
+      lappend ripped $name
     }
   }
   if {[llength $ripped] > 0} {

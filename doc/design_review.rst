@@ -284,7 +284,8 @@ Runs are named by their record in ``runs/``.
        stale index's bits 3 and 4 got copies of their own after r22's first
        placement, where the promotion lookup missed by 111.1 ps.
      - r21 (fanout before and after, bench, coverage and mutants), r22
-       (placement and global route)
+       (placement and global route), r33 (routed sign-off: the worst path
+       starts at a copy and misses by 112.5 ps, half of it clock skew)
    * - R2
      - Global-route parasitics read setup 150 ps worse than the placement
        estimate (r18: -39.0 ps placed, -195.4 ps routed), and the repair after
@@ -296,7 +297,9 @@ Runs are named by their record in ``runs/``.
        check of the placement and of every net's guides
      - r20 (-26.6 ps, no overflow); r22 (-466.2 to -100.2 ps, the rest from
        a clock net detoured under a reserve on the clock layers); r28 (M5 to
-       M7 free: -142.0 ps and hold +0.1 ps before repair). Open.
+       M7 free: -142.0 ps and hold +0.1 ps before repair); r33 (routed and
+       extracted: -112.5 ps, the repair after detailed route not routed).
+       Open.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),
@@ -307,7 +310,9 @@ Runs are named by their record in ``runs/``.
        is estimated on the tree's layers. The clock report fails where the
        routed tree is over the budget (Clock budget in the specification).
      - r19 (lane 1 less always-on -1.9 ps; skew 83.3 ps at SS, still over
-       60). Open until a routed tree meets the budget.
+       60); r33 (routed: 115.6 ps at SS); r29 (bank gates tapped from their
+       own trees, strays on leaf buffers: 54.1 ps at the tree stage). Open
+       until a routed tree meets the budget.
    * - R4
      - With the SRAMs clocked 91 to 180 ps ahead of their registers, r15's
        sign-off finds hold at -21.6 ps at SS on a queue SRAM's read data, whose
@@ -317,5 +322,8 @@ Runs are named by their record in ``runs/``.
        at FF (under 151 ps at SS, window 85 to 115 ps), and the report holds
        every SRAM to it. The flow's hold margin is to be set from the gap
        between the ECO stage's hold and sign-off's at each corner.
-     - r19 (leads 104 to 156 ps after hold repair). Open until a routed
-       sign-off run shows no negative hold.
+     - r19 (leads 104 to 156 ps after hold repair); r33 (routed sign-off:
+       read-data hold met at every corner, leads 100.7 to 134.6 ps at SS;
+       hold -15.2 ps at FF on a scan path, which the ECO repairs; the ECO's
+       hold and sign-off's agree at SS and FF). Open until a routed sign-off
+       run shows no negative hold.

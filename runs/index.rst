@@ -412,6 +412,26 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 0 (router's count; 45,967 after iteration 0)
      - 104,586
      -
+   * - ``r32_eco_routed.rst``, on r31
+     - 25
+     - ECO repair at SS and FF on the extracted route; its detailed route of the changed nets stopped at 3.9 million violations in its first iteration
+     - -112.5 before the ECO (extracted); -25.3 the resizer's own figure after it
+     - -89.7 before
+     - +13.3 (SS), -15.2 (FF) before; 446 hold buffers at FF
+     -
+     - 0 before the ECO
+     - 104,586 before the ECO
+     -
+   * - ``r33_signoff_routed.rst``, r31 without the ECO
+     - 25
+     - fill, GDS and the whole sign-off run: routing, DRC, LVS and gate-level simulation pass; clocks, slack and electrical miss
+     - -112.5 (sign-off, SS)
+     - -89.4
+     - -15.2 (FF, sign-off); +13.3 SS, +0.9 TT
+     -
+     - none judged (86,015 markers in rules that stock blocks break too)
+     - 104,586
+     - 14,103
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -432,6 +432,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      - none judged (86,015 markers in rules that stock blocks break too)
      - 104,586
      - 14,103
+   * - ``r29_bank_gate_balance.rst``, r29b and r29c
+     - 25
+     - clock tree on r22's placement with the bank gates tapped from their own trees and stray registers on leaf buffers: every figure of the budget met at SS at the tree stage, sink slew over at TT and FF on one gate; repairs not run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -108,6 +108,28 @@ The worst sink slew is at the clock pin of lane 0's instrument-table gate,
 ``u_lane0/u_lane_ingress.u_table_gate.u_cell/CLK``. Run r29 rebuilds the tree
 to the budget at the tree stage.
 
+Run time
+--------
+
+The stages of r22 and r22b (``THREADS=8``, detailed route on 14 threads), the
+ECO passes of r32 and this run, on this machine (15 cores, 48 GB):
+
+.. code-block:: text
+
+   stage                         s        stage                          s
+   synth                         307      global route (r22b)        2,012
+   floorplan to scan stitch      531      detailed route (r31)       8,098
+   place                       1,774      ECO report and passes      1,881
+   cts                         1,198      final                         51
+   cts_repair                  1,305      sign-off run               4,859
+   hold_repair                   772      project scripts           ~1,500
+
+Without the ECO's detailed route, ``make signoff`` from a clean checkout would
+take about 6.7 hours, over the five hours that one run should fit. The
+detailed route (2.2 h), the sign-off run (1.3 h) and the tree's two repair
+stages (0.6 h) are the largest items. The views and scripts ran beside the
+sign-off run here, where ``make signoff`` runs them in turn.
+
 Not run
 -------
 

@@ -68,7 +68,8 @@ minutes of pin access and then grew without bound in its first iteration:
 
 It was stopped with 3 GB of the machine's 47 GB left. In r31 the same
 iteration held 18.7 GB at 20% and ended with 45,967 violations, so the router
-was routing the whole design again over its own existing wires. Every net
+appears to have routed the whole design again over its own existing wires.
+The violation types were not read, since the iteration never ended. Every net
 still had the guides of the first global route, kept in the routed database,
 and the incremental route had given the changed nets new ones.
 

@@ -107,14 +107,17 @@ the one surviving mutant starts `read_pending_q` at 1 after reset, which no port
 Open items; each sign-off miss also stands in `signoff/pending`:
 
 - The ECO's detailed route does not finish. After its repair at SS and FF, `detailed_route` on the
-  3,745 changed nets rerouted the whole design over its own wires and was stopped at 3.9 million
-  violations with the machine's memory nearly full (`runs/r32_eco_routed.rst`). Until it routes,
-  setup (-112.5 ps at SS), hold (-15.2 ps at FF), slew and capacitance stay open, and `make signoff`
-  stops at the ECO. A trial with the guides of the untouched nets cleared was stopped for memory
+  3,745 changed nets grew as a first route of the whole design would, over the existing wires, and was
+  stopped at 3.9 million violations with the machine's memory nearly full
+  (`runs/r32_eco_routed.rst`). Until it routes, setup (-112.5 ps at SS), hold (-15.2 ps at FF), slew
+  and capacitance stay open, and `make signoff` does not get past the ECO. A trial with the guides of the untouched nets cleared was stopped for memory
   before it showed a result.
 - The clock tree misses its budget on the routed database (skew 98 to 116 ps at SS against 60), and
   one register's clock pin reads 90.6 ps of slew at TT in sign-off's clocks check. Run r29 rebuilds
-  the tree to the budget at the tree stage; it has not been repaired, routed or signed off.
+  the tree to the budget at the tree stage; it has not been repaired, routed or signed off. It is in
+  the flow, so the next build starts again from the tree stage.
+- `make signoff` from a clean checkout would take about 6.7 hours with the ECO's route left out,
+  against the five hours it should fit (`runs/r33_signoff_routed.rst`).
 - The register copies raise the always-on domain's starting utilization to 58.25%, over the
   floorplan rule's 56% within 2 points.
 - The flow's hold margin stays at 10 ps: the ECO's extraction and sign-off agree at SS and FF on r33,

@@ -378,27 +378,13 @@ set line [tap_gate $lane1_gate lane1_offset]
 puts "cts: $line"
 lappend tap_lines $line
 
-# Remove the delay buffers that the taps left without a load
-set removed 1
-set unloaded 0
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      set removed 1
-      incr unloaded
-    }
-  }
-}
+# The delay buffers that the taps left without a load stay until the gates are checked again
+# after the SRAM buffers, so that a gate can return to the net it was built on. In r29c the
+# lane-1 table gate's net as built (21.5 ps, offset -12.0 ps) had been removed with its buffer,
+# and no other net was within both the slew and the offset limit.
 estimate_parasitics -placement
 set means [tree_means]
-puts "cts: $strays registers moved to leaf buffers, $unloaded buffers without a load removed"
+puts "cts: $strays registers moved to leaf buffers"
 puts [format "cts: with the taps, mean register arrival %.1f ps always-on, %.1f ps lane 1" \
   [dict get $means $aon_tree] [dict get $means $lane1_gate]]
 
@@ -632,6 +618,26 @@ foreach entry $buffers {
   $buffer swapMaster [$db findMaster [lindex $best 3]]
   estimate_parasitics -placement
 }
+# Remove the delay buffers that the taps left without a load
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+      incr unloaded
+    }
+  }
+}
+puts "cts: $unloaded buffers without a load removed"
+lappend tap_lines "$strays registers moved to leaf buffers, $unloaded buffers without a load removed"
 estimate_parasitics -placement
 set means [tree_means]
 

@@ -442,6 +442,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      -
      -
+   * - ``r34_tree_kept_buffers.rst``
+     - 25
+     - r29c's tree with the taps' spare buffers kept until the SRAM buffers are settled, its setup and hold repairs on r22's placement: every clock budget figure met at SS, TT and FF (skew 50.4 ps across the domains at SS, SRAM lead spread 9.2 ps, sink slew 64.2 ps)
+     - +0.6 after setup repair, -0.8 after hold repair
+     - -0.8 ps after hold repair
+     - +26.3 (SS), +9.5 (FF)
+     -
+     -
+     -
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -445,10 +445,10 @@ last row gives sign-off's own figures on its routed and extracted database.
    * - ``r34_tree_kept_buffers.rst``
      - 25
      - r29c's tree with the taps' spare buffers kept until the SRAM buffers are settled, its setup and hold repairs on r22's placement: every clock budget figure met at SS, TT and FF (skew 50.4 ps across the domains at SS, SRAM lead spread 9.2 ps, sink slew 64.2 ps)
-     - +0.6 after setup repair, -0.8 after hold repair
-     - -0.8 ps after hold repair
-     - +26.3 (SS), +9.5 (FF)
-     -
+     - +0.6 after setup repair, -0.8 after hold repair; -150.0 at global route before its repair, -29.8 after it
+     - -2.5 (global route)
+     - +26.3 (SS), +9.5 (FF) after hold repair; +17.5 (SS, global route)
+     - 0 (50% reserve on M2, 45% on M3, 10% on M4)
      -
      -
      -

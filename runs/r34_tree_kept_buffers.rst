@@ -89,8 +89,35 @@ The repairs after the tree, against r22's:
                     cells from repair                   2,566      2,205
                     time (s)                              772      1,254
 
+Global route
+------------
+
+The global route stage routed without overflow and repaired with its own
+parasitics, against r22b's same stage on r22's tree:
+
+.. code-block:: text
+
+   figure                                   r22b        r34
+   WNS at SS before repair (ps)            -142.0      -150.0
+   TNS at SS before repair (ns)             -50.4       -56.5
+   worst hold at SS before repair (ps)       +0.1       +20.6
+   WNS at SS after repair (ps)              -20.5       -29.8
+   TNS at SS after repair (ns)               -2.0        -2.5
+   worst hold at SS after repair (ps)       +10.4       +17.5
+   cells from repair                          285         342
+   signal nets routed                     106,281     106,015
+   time (s)                                 2,012       2,581
+
+The balanced tree does not help setup at global route: it reads 9 ps worse
+than r22b's before and after repair. The resizer's own end figure was -11.9
+ps; the stage's figure, read after legalization and the incremental route, is
+-29.8 ps. The worst paths at global route were not read for this record. In
+r22b the routed and extracted setup was 92 ps worse than at global route, and
+about half of it was the routed tree's skew (r32); whether r34's tree keeps
+its skew once routed is not yet known.
+
 Not run
 -------
 
-The tree is not yet routed, extracted or signed off; its figures above are
-placement estimates. The global route follows in this record when it ends.
+Detailed route, the ECO and sign-off of r34. The clock figures above are
+placement estimates.

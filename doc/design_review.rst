@@ -298,8 +298,10 @@ Runs are named by their record in ``runs/``.
      - r20 (-26.6 ps, no overflow); r22 (-466.2 to -100.2 ps, the rest from
        a clock net detoured under a reserve on the clock layers); r28 (M5 to
        M7 free: -142.0 ps and hold +0.1 ps before repair); r33 (routed and
-       extracted: -112.5 ps, the repair after detailed route not routed).
-       Open.
+       extracted: -112.5 ps, the repair after detailed route not routed);
+       r35 (that repair routed, the whole database again from its guides:
+       -135.7 ps at SS, hold +7.0 ps at FF, slew at SS 905 to 160 pins); r34
+       (r29's tree: -29.8 ps after global route). Open.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),
@@ -311,8 +313,10 @@ Runs are named by their record in ``runs/``.
        routed tree is over the budget (Clock budget in the specification).
      - r19 (lane 1 less always-on -1.9 ps; skew 83.3 ps at SS, still over
        60); r33 (routed: 115.6 ps at SS); r29 (bank gates tapped from their
-       own trees, strays on leaf buffers: 54.1 ps at the tree stage). Open
-       until a routed tree meets the budget.
+       own trees, strays on leaf buffers: 54.1 ps at the tree stage); r34
+       (the taps' spare buffers kept: every figure met at SS, TT and FF
+       after hold repair, 50.4 ps across the domains at SS, placement
+       estimate). Open until a routed tree meets the budget.
    * - R4
      - With the SRAMs clocked 91 to 180 ps ahead of their registers, r15's
        sign-off finds hold at -21.6 ps at SS on a queue SRAM's read data, whose

@@ -286,9 +286,9 @@ proc repair_pass {odb_in corner odb_out} {
   puts "eco: wrote $odb_out"
 }
 
-# Route the changed nets in detail. Where the router stops on a pin without an access point
-# (DRT-1231), often on a net that no pass touched, that net's wires are destroyed too and the
-# route runs again.
+# Route the repaired database in detail. Where the router stops on a pin without an access point
+# (DRT-1231) on a net that still has wires, that net's wires are destroyed and the route runs
+# again; on a net without wires the stage fails.
 proc route_changed_nets {} {
   global pass_odb final_odb out_dir threads detail_route_bottom_layer detail_route_top_layer clock_layers
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
@@ -312,6 +312,41 @@ proc route_changed_nets {} {
     }
   }
   puts "eco: [dict size $rerouted] nets changed by repair, $unrouted signal nets without wires"
+
+  # Where no pass left a net without wires, the detailed route stands as it is
+  if {$unrouted == 0} {
+    set report_file $out_dir/../detail_route/detail_route.rpt
+    if {![file exists $report_file]} {
+      fail "no detailed route report"
+    }
+    set handle [open $report_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^violations\s+(\d+)$} $text -> violations]} {
+      fail "no violation count in the detailed route report"
+    }
+    write_db $final_odb
+    set handle [open $out_dir/counts_route.txt w]
+    puts $handle "nets [dict size $rerouted]\nretried 0\nattempts 0\nviolations $violations"
+    close $handle
+    puts "eco: no net without wires, the detailed route is kept, wrote $final_odb"
+    return
+  }
+
+  # Route every signal net again from its guides. The router does not route the changed nets
+  # alone on this design: with the other nets' wires kept, its first iteration reached 1.78
+  # million violations at 30% in r32, and again in r35 with the guides of the untouched nets
+  # cleared, and on r31's route with no change it stopped with DRT-1231 on a pin that no pass
+  # had touched. The guides of the untouched nets are the first global route's, and those of
+  # the changed nets the incremental route's.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of the $destroyed other signal nets destroyed, every net is routed from its guides"
 
   set retried {}
   set max_attempts 4
@@ -444,9 +479,9 @@ proc write_summary {} {
     lappend lines [format "%-40s %12d" "nets ripped by the global route, $label" [dict get $counts($corner) ripped]]
   }
   lappend lines [format "%-40s %12d" "cells added" [expr {[dict get $counts(slow) added] + [dict get $counts(fast) added]}]]
-  lappend lines [format "%-40s %12d" "nets rerouted" [expr {[dict get $route nets] + [dict get $route retried]}]]
-  lappend lines [format "%-40s %12d" "of them untouched, after DRT-1231" [dict get $route retried]]
-  lappend lines [format "%-40s %12d" "detailed route attempts" [dict get $route attempts]]
+  lappend lines [format "%-40s %12d" "nets changed by the repairs" [dict get $route nets]]
+  lappend lines [format "%-40s %12d" "untouched nets retried after DRT-1231" [dict get $route retried]]
+  lappend lines [format "%-40s %12d" "routes of the whole database" [dict get $route attempts]]
   set handle [open $out_dir/eco.rpt w]
   puts $handle [join $lines "\n"]
   close $handle

@@ -172,3 +172,44 @@ ECO:
 
 The worst sink is lane 0's table gate's clock pin in both. This is r22's tree,
 which r34 replaces.
+
+Sign-off run
+------------
+
+``signoff run signoff/book_engine.toml --record`` on the final database, from
+the repository's root with ``build`` linked to r35's folder. A first start
+stopped at once on the size check, since the folder had no synthesis netlist;
+r22's synthesis folder was linked in and the run started again. When this
+record was written, after 6,330 s, the run had not ended: routing, IR drop and
+the checks after them were still running. What it had reported:
+
+.. code-block:: text
+
+   checks passed (22)   lock, size, design, structure, bench, coverage, grid, equiv, mutants,
+                        gatesim, lvs, rtl, drc, placement, crossings, parasitics, macros,
+                        corners, power, exceptions, constrained, sdc
+   open                 slack (66 of 72 items), electrical (1 of 25), clocks (28 of 32)
+
+   setup/func/SS         -135.7 ps, u_lane0/compare_price[77]_reg/QN to u_insert_engine.level[1518]_reg/D,
+                         1,870 of 23,166 endpoints, -71.46 ns in all (func_lane1_off: 1,841, -70.88 ns)
+   hold/func/FF          -1.3 ps, port ingress1_tdata[81] to u_lane1/u_lane_ingress.decode_sequence[17]_reg/D,
+                         1 endpoint (func_lane1_off the same)
+   hold/scan_*/FF        -5.3 ps, port scan_in[1] to u_lane0/u_lane_ingress.sequence_table[18][3]_reg/SI,
+                         3 endpoints
+   slew at SS, TT, FF    160, 75 and 97 pins over 320 ps (worst u_lane0/_60422_/A2, 491 ps at SS)
+   capacitance           2 pins at every corner (worst u_lane0/_63572_/Y, 26.0 fF at SS)
+   clock slew at TT      95.5 ps at u_lane0/u_lane_ingress.decode_sequence[21]_reg/CLK, every mode
+   DRC                   86,365 markers in 18 rules that stock blocks break too, not judged
+
+WNS at SS agrees with the ECO's own extraction to 0.1 ps and TNS to 0.1%.
+Both hold misses start at input ports, where the ECO's extraction read +7.0 ps
+at FF as its worst hold; why its pass does not see these paths (its
+constraints or its reading of the ports) was not read. ``runs/signoff.csv``
+keeps r33's figures until a run with ``--record`` ends.
+
+Not run
+-------
+
+The run's last checks and its verdict, and so ``runs/signoff.csv``, are not
+in this record. Bench, coverage and mutants ran again inside the sign-off run
+on the unchanged RTL and passed.

@@ -454,14 +454,14 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
    * - ``r35_eco_full_route.rst``, on r31 and r32
      - 25
-     - the ECO's route pass routing every net again from its guides (2 h 26 min, no violation), final stage and the whole sign-off run, not ended at the record: 22 checks passed, slack, electrical and clocks open, routing and IR still running
+     - the ECO's route pass routing every net again from its guides (2 h 26 min, no violation), final stage and the whole sign-off run: SIGNOFF OPEN, 25 checks pass, slack, electrical and clocks open
      - -135.7 (sign-off, SS; -112.5 before the ECO)
      - -71.5
      - -1.3 (FF, func), -5.3 (FF, scan modes); +24.7 SS in the ECO's extraction
      -
      - 0 (router); none judged in sign-off
      - 105,287
-     -
+     - 14,164
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -112,7 +112,7 @@ Run time
 --------
 
 With the ECO routing the whole database again, ``make signoff`` from a clean
-checkout would take about 9.6 hours on this machine, each stage from the run
+checkout would take about 10 hours on this machine, each stage from the run
 that last timed it on the current flow:
 
 .. code-block:: text
@@ -126,10 +126,11 @@ that last timed it on the current flow:
    ECO: route of the whole database              9,194   r35
    ECO: reports after, summary                     494   r35
    final, with GDS                                  78   r35
-   sign-off run, views and scripts beside it     4,859   r33
-   total                                        34,598   (9.6 h)
+   sign-off run, views and scripts beside it     7,209   r35
+   total                                        36,948   (10.3 h)
 
-The two detailed routes are half of it. Since the ECO routes every net again,
+The sign-off run took 4,859 s in r33 and 7,209 s here, both with the views
+and scripts beside it. The two detailed routes are half of the total. Since the ECO routes every net again,
 the first route serves only to give the ECO its extracted parasitics; stopping
 it after its first iteration (about 42 minutes with pin access in r31 and
 r35, 40,000 to 51,000 violations left) would save about 1.6 hours, at the cost
@@ -179,15 +180,18 @@ Sign-off run
 ``signoff run signoff/book_engine.toml --record`` on the final database, from
 the repository's root with ``build`` linked to r35's folder. A first start
 stopped at once on the size check, since the folder had no synthesis netlist;
-r22's synthesis folder was linked in and the run started again. When this
-record was written, after 6,330 s, the run had not ended: routing, IR drop and
-the checks after them were still running. What it had reported:
+r22's synthesis folder was linked in and the run started again. It took
+7,209 s, against r33's 4,859 s, with the views and scripts beside it: the
+timing audits ended 6,323 s after the start and the routing check, the last,
+at 7,209 s. It ended ``SIGNOFF OPEN
+book_engine (not signed off): 25 passed; open: slack, clocks, electrical``,
+and wrote ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   checks passed (22)   lock, size, design, structure, bench, coverage, grid, equiv, mutants,
+   checks passed (25)   lock, size, design, structure, bench, coverage, grid, equiv, mutants,
                         gatesim, lvs, rtl, drc, placement, crossings, parasitics, macros,
-                        corners, power, exceptions, constrained, sdc
+                        corners, power, exceptions, constrained, sdc, ir, routing, goals
    open                 slack (66 of 72 items), electrical (1 of 25), clocks (28 of 32)
 
    setup/func/SS         -135.7 ps, u_lane0/compare_price[77]_reg/QN to u_insert_engine.level[1518]_reg/D,
@@ -199,17 +203,17 @@ the checks after them were still running. What it had reported:
    slew at SS, TT, FF    160, 75 and 97 pins over 320 ps (worst u_lane0/_60422_/A2, 491 ps at SS)
    capacitance           2 pins at every corner (worst u_lane0/_63572_/Y, 26.0 fF at SS)
    clock slew at TT      95.5 ps at u_lane0/u_lane_ingress.decode_sequence[21]_reg/CLK, every mode
+   IR drop               VDD 1.57%, VDD_L1 0.43%, VSS 1.09% (at most 2.4%), power 48.1 mW
    DRC                   86,365 markers in 18 rules that stock blocks break too, not judged
+   wire                  1,029,700 um; cell area 14,164.3 um2
 
 WNS at SS agrees with the ECO's own extraction to 0.1 ps and TNS to 0.1%.
 Both hold misses start at input ports, where the ECO's extraction read +7.0 ps
 at FF as its worst hold; why its pass does not see these paths (its
-constraints or its reading of the ports) was not read. ``runs/signoff.csv``
-keeps r33's figures until a run with ``--record`` ends.
+constraints or its reading of the ports) was not read.
 
 Not run
 -------
 
-The run's last checks and its verdict, and so ``runs/signoff.csv``, are not
-in this record. Bench, coverage and mutants ran again inside the sign-off run
-on the unchanged RTL and passed.
+The ECO on r34's tree. Bench, coverage and mutants ran again inside the
+sign-off run on the unchanged RTL and passed.

@@ -8,6 +8,9 @@ THREADS ?= 8
 ROUTE_THREADS ?= 14
 # Last search-and-repair iteration of detailed routing, from 0; empty runs the router's schedule
 ROUTE_END_ITER ?=
+# Detailed route of the ECO: full routes every signal net again from its guides; changed routes
+# only the nets that the repairs changed, which stopped in its first iteration on this design (r37)
+ECO_ROUTE ?= full
 LEVELS ?= 25
 BUILD ?= build
 DESIGN := book_engine
@@ -17,7 +20,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 export BUILD_DIR := $(BUILD)
-export THREADS ROUTE_THREADS ROUTE_END_ITER LEVELS FLOW_HOME
+export THREADS ROUTE_THREADS ROUTE_END_ITER ECO_ROUTE LEVELS FLOW_HOME
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -166,8 +169,9 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/detail_route/inputs.sha256
 detail_route: $(BUILD)/detail_route/$(DESIGN).odb
 
 # ECO after detailed route, each pass in an OpenROAD session of its own, because each corner is
-# timed alone: hold at FF before any change, repair at SS and then at FF with the global route of
-# the changed nets, their detailed route, the figures at each corner after it, and the summary.
+# timed alone: hold at FF before any change, threshold-voltage swaps at SS, repair at SS and then
+# at FF with a global route, the detailed route of the changed nets, swaps at SS again on the
+# ECO's route, the figures at each corner after it, and the summary.
 .PHONY: eco
 
 define eco_pass
@@ -180,20 +184,32 @@ endef
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/detail_route/$(DESIGN).odb FORCE
 	@flow/stamp.sh $@ $< $(BUILD)/detail_route/detail_route.rpt flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON) \
-	  -- THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
+	  -- THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE)
 
 $(BUILD)/eco/figures_before_fast.txt: $(BUILD)/eco/inputs.sha256 | $(LIB_COPIES)
 	@rm -f $(BUILD)/eco/runtime.txt
 	$(call eco_pass,report,fast,before)
 
-$(BUILD)/eco/repair_slow.odb: $(BUILD)/eco/figures_before_fast.txt
+$(BUILD)/eco/swaps_before.txt: $(BUILD)/eco/figures_before_fast.txt
+	$(call eco_pass,preswap)
+
+$(BUILD)/eco/swapped.odb: $(BUILD)/eco/swaps_before.txt
+	$(call eco_pass,apply,,before)
+
+$(BUILD)/eco/repair_slow.odb: $(BUILD)/eco/swapped.odb
 	$(call eco_pass,slow)
 
 $(BUILD)/eco/repair_fast.odb: $(BUILD)/eco/repair_slow.odb
 	$(call eco_pass,fast)
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/repair_fast.odb
+$(BUILD)/eco/routed.odb: $(BUILD)/eco/repair_fast.odb
 	$(call eco_pass,route)
+
+$(BUILD)/eco/swaps_routed.txt: $(BUILD)/eco/routed.odb
+	$(call eco_pass,swap)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/swaps_routed.txt
+	$(call eco_pass,apply,,routed)
 
 $(BUILD)/eco/figures_after_slow.txt: $(BUILD)/eco/$(DESIGN).odb
 	$(call eco_pass,report,slow,after)

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] helpers.tcl]
 set out_dir $build_dir/eco
 file mkdir $out_dir
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
-if {$pass ni {report slow fast route summary}} {
-  puts "eco: ERROR set ECO_PASS to report, slow, fast, route or summary"
+if {$pass ni {report preswap apply slow fast route swap summary}} {
+  puts "eco: ERROR set ECO_PASS to report, preswap, apply, slow, fast, route, swap or summary"
   exit 1
 }
 
@@ -18,8 +18,10 @@ proc fail {message} {
 
 # Database that each pass reads
 set source_odb $build_dir/detail_route/$design_name.odb
+set swapped_odb $out_dir/swapped.odb
 set pass_odb(slow) $out_dir/repair_slow.odb
 set pass_odb(fast) $out_dir/repair_fast.odb
+set routed_odb $out_dir/routed.odb
 set final_odb $out_dir/$design_name.odb
 
 # Read a database at one corner and time it with its own extraction. Every signal net with pins
@@ -38,8 +40,6 @@ proc read_corner {odb_file corner tag {unrouted_allowed {}}} {
   }
   read_liberty -corner $corner $macro_liberty
   set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(TAPCELL|FILLER|DECAP)}]
-  set ::clock_tree_built 1
-  read_constraints $sdc_file
 
   set block [ord::get_db_block]
   set unrouted 0
@@ -61,6 +61,15 @@ proc read_corner {odb_file corner tag {unrouted_allowed {}}} {
   extract_parasitics -ext_model_file $extraction_rules
   set spef_file $out_dir/${tag}_$corner.spef
   write_spef $spef_file
+  read_spef -corner $corner $spef_file
+
+  # Read the constraints with the extracted parasitics, and the parasitics again after them, as the
+  # sign-off run does. The port budgets count from the mean clock arrival at the registers, which
+  # the SDC measures when it is read; read before the parasitics, the port paths were timed against
+  # another register's clock, and r35's sign-off found hold misses at FF on input ports that this
+  # stage had not seen (-1.3 ps in func, -5.3 ps on scan_in[1] in the scan modes).
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
   read_spef -corner $corner $spef_file
   puts "eco: read $odb_file at $corner, extracted, $unrouted signal nets without wires"
   return $unrouted
@@ -219,26 +228,46 @@ proc place_and_unroute {block cells_before pins_before corner} {
   return [list added $added removed $removed resized $resized nets [dict size $changed]]
 }
 
+# The resizer's own figures at the end of a pass: extracted parasitics on the untouched nets and
+# global-route estimates on the changed ones, before legalization
+proc report_repaired {corner} {
+  global out_dir
+  set scene [sta::find_scene $corner]
+  set line [format "eco: %s pass, before legalization: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps, %d slew, %d capacitance" \
+    $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  set handle [open $out_dir/repaired_$corner.txt w]
+  puts $handle $line
+  close $handle
+}
+
 # Repair at one corner and route the changed nets globally
 proc repair_pass {odb_in corner odb_out} {
-  global design_name out_dir setup_margin_ps hold_margin_ps signal_layers clock_layers
+  global design_name out_dir setup_margin_ps hold_margin_ps signal_layers clock_layers route_congestion_iterations
 
   set unrouted_allowed [expr {$corner eq "fast" ? [read_net_list $out_dir/nets_slow.txt] : {}}]
   set unrouted [read_corner $odb_in $corner $corner $unrouted_allowed]
   set block [ord::get_db_block]
-  if {$corner eq "slow"} {
-    write_figures slow before $unrouted
-  }
   remove_fillers
 
-  # Start the incremental route with the global route's layers and reserves
+  # Route changed nets with the global route's layers and reserves
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} {M2 0.5 M3 0.45 M4 0.10 M5 0.0 M6 0.0 M7 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
   set cells_before [cell_state $block]
   set pins_before [net_pins $block]
+
+  # Time each net that a repair changes by its placement estimate, and every other net by
+  # its extraction. With no source named, the resizer timed the nets that it had changed without
+  # wire (EST-0027): r32's setup repair ended at -25.3 ps by its own figure, and r35's extraction
+  # after the route read -135.7 ps. The routed database's guides serve no estimate: the resizer
+  # stopped on them with signal 11, RSZ-0074 (a guide that reaches only some pins of a net) and
+  # GRT-0703 in r36's trials, so the global router stays out of the repairs.
+  est::set_parasitics_src placement
 
   # Repair slew, capacitance and fanout, then setup, at SS
   if {$corner eq "slow"} {
@@ -252,13 +281,20 @@ proc repair_pass {odb_in corner odb_out} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 88
   set_case_analysis 0 [get_ports scan_en]
   assign_new_cells $block $cells_before
+  report_repaired $corner
 
   set counts [place_and_unroute $block $cells_before $pins_before $corner]
-  global_route -end_incremental -congestion_report_file $out_dir/congestion_$corner.rpt
 
-  # List the nets that the incremental route ripped up too. It reroutes some untouched nets
-  # around the changed ones and drops their detailed wires (25 in r32's SS pass). The FF pass
-  # leaves out the nets that the SS pass listed.
+  # Route every net globally again, failing on overflow, so that each changed net has guides. The
+  # detailed route keeps the wires of the nets that have them.
+  if {[catch {global_route -congestion_iterations $route_congestion_iterations \
+      -congestion_report_file $out_dir/congestion_$corner.rpt} message]} {
+    fail "global route: $message"
+  }
+
+  # List any other net that lost its wires. The incremental route of r32 rerouted some untouched
+  # nets around the changed ones and dropped their detailed wires (25 in r32's SS pass). The FF
+  # pass leaves out the nets that the SS pass listed.
   set changed [read_net_list $out_dir/nets_$corner.txt]
   set ripped {}
   foreach net [$block getNets] {
@@ -276,7 +312,19 @@ proc repair_pass {odb_in corner odb_out} {
     close $handle
   }
   dict set counts ripped [llength $ripped]
-  puts "eco: the incremental route left [llength $ripped] more nets without wires"
+  puts "eco: [llength $ripped] more nets without wires"
+
+  # Every net without wires must have guides for the detailed route
+  set unguided {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+        && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    fail "[llength $unguided] nets without wires have no route guides, first [lindex $unguided 0]"
+  }
   write_db $odb_out
   set handle [open $out_dir/counts_$corner.txt w]
   dict for {key value} $counts {
@@ -290,7 +338,7 @@ proc repair_pass {odb_in corner odb_out} {
 # (DRT-1231) on a net that still has wires, that net's wires are destroyed and the route runs
 # again; on a net without wires the stage fails.
 proc route_changed_nets {} {
-  global pass_odb final_odb out_dir threads detail_route_bottom_layer detail_route_top_layer clock_layers
+  global pass_odb routed_odb out_dir threads detail_route_bottom_layer detail_route_top_layer clock_layers
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
   read_db $pass_odb(fast)
   set block [ord::get_db_block]
@@ -325,28 +373,36 @@ proc route_changed_nets {} {
     if {![regexp -line {^violations\s+(\d+)$} $text -> violations]} {
       fail "no violation count in the detailed route report"
     }
-    write_db $final_odb
+    write_db $routed_odb
     set handle [open $out_dir/counts_route.txt w]
-    puts $handle "nets [dict size $rerouted]\nretried 0\nattempts 0\nviolations $violations"
+    puts $handle "nets [dict size $rerouted]\nmode kept\nretried 0\nattempts 0\nviolations $violations"
     close $handle
-    puts "eco: no net without wires, the detailed route is kept, wrote $final_odb"
+    puts "eco: no net without wires, the detailed route is kept, wrote $routed_odb"
     return
   }
 
-  # Route every signal net again from its guides. The router does not route the changed nets
-  # alone on this design: with the other nets' wires kept, its first iteration reached 1.78
-  # million violations at 30% in r32, and again in r35 with the guides of the untouched nets
-  # cleared, and on r31's route with no change it stopped with DRT-1231 on a pin that no pass
-  # had touched. The guides of the untouched nets are the first global route's, and those of
-  # the changed nets the incremental route's.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+  # ECO_ROUTE, from the Makefile: "changed" routes the nets without wires and keeps every other
+  # net's wires; "full" destroys every signal wire and routes the whole database from its guides.
+  # With the other nets' wires kept, r32's first iteration reached 1.78 million violations at 30%,
+  # as did r35's with the untouched nets' guides cleared and r37's with every net's guides from a
+  # new global route; on r31's route with no change the router stopped with DRT-1231 on a pin that
+  # no pass had touched.
+  set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : ""}]
+  if {$mode ni {changed full}} {
+    fail "set ECO_ROUTE to changed or full"
   }
-  puts "eco: wires of the $destroyed other signal nets destroyed, every net is routed from its guides"
+  set destroyed 0
+  if {$mode eq "full"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: wires of the $destroyed other signal nets destroyed, every net is routed from its guides"
+  } else {
+    puts "eco: the $unrouted nets without wires are routed, every other net keeps its wires"
+  }
 
   set retried {}
   set max_attempts 4
@@ -393,10 +449,11 @@ proc route_changed_nets {} {
     fail "detailed route stopped with DRT-1231 $max_attempts times"
   }
   set violations [detailed_route_num_drvs]
-  write_db $final_odb
+  write_db $routed_odb
 
   set handle [open $out_dir/counts_route.txt w]
   puts $handle "nets [dict size $rerouted]"
+  puts $handle "mode $mode"
   puts $handle "retried [dict size $retried]"
   puts $handle "attempts $attempt"
   puts $handle "violations $violations"
@@ -404,7 +461,97 @@ proc route_changed_nets {} {
   set handle [open $out_dir/nets_retried.txt w]
   puts $handle [join [lsort [dict keys $retried]] "\n"]
   close $handle
-  puts "eco: routed in $attempt attempts, $violations violations left, wrote $final_odb"
+  puts "eco: routed in $attempt attempts, $violations violations left, wrote $routed_odb"
+}
+
+# Swap threshold voltages for setup at SS, before the repairs on the detailed route and again on
+# the ECO's route. A swap keeps the cell's outline, pins and wires, so the route stands and the
+# resizer reads each net's extracted parasitics as they are; the FF figures after the ECO show
+# what the swaps cost hold. The resizer chooses the swaps in one session and a second session
+# applies them to the database as it was read. With the extraction loaded and no global route,
+# the first swap stopped on signal 11 in the global router's callback (GlobalRouter::addDirtyNet),
+# with the placement source named as well (r37b); with the global router loaded from the guides
+# first, the swaps ran but the router dropped the detailed wires of 3,497 nets of the swapped
+# cells (r37a). So this session loads the global router and writes only the list of swaps.
+proc swap_pass {odb_in tag} {
+  global out_dir setup_margin_ps signal_layers clock_layers
+  read_corner $odb_in slow $tag
+  write_figures slow $tag 0
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+  global_route -end_incremental
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_last_gasp
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      fail "the swap pass added $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters $name] ne $master} {
+      lappend swaps "$name $master"
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    fail "the swap pass changed the cell count"
+  }
+  write_figures slow swapped_$tag 0
+  set handle [open $out_dir/swaps_$tag.txt w]
+  puts $handle [join $swaps "\n"]
+  close $handle
+  puts "eco: [llength $swaps] cells to swap to another threshold voltage, listed in $out_dir/swaps_$tag.txt"
+}
+
+# Apply a list of swaps to a database in a session without timing, and check that every signal
+# net keeps its wires
+proc apply_swaps {odb_in tag odb_out} {
+  global out_dir
+  read_db $odb_in
+  set block [ord::get_db_block]
+  set file_name $out_dir/swaps_$tag.txt
+  if {![file exists $file_name]} {
+    fail "$file_name is missing"
+  }
+  set handle [open $file_name]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  set swapped 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+      fail "unparsed line in $file_name: $line"
+    }
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      fail "no cell $name or master $master_name for the swap"
+    }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      fail "$master_name has another outline than [$old getName]"
+    }
+    if {![$inst swapMaster $master]} {
+      fail "swapMaster refused $name to $master_name"
+    }
+    incr swapped
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      fail "signal net [$net getName] has no wires after the swaps"
+    }
+  }
+  write_db $odb_out
+  set handle [open $out_dir/counts_swap_$tag.txt w]
+  puts $handle "swapped $swapped"
+  close $handle
+  puts "eco: $swapped cells swapped to another threshold voltage, every signal net keeps its wires, wrote $odb_out"
 }
 
 # Read the key and value lines of a pass, failing on a missing file, line or key
@@ -440,7 +587,11 @@ proc write_summary {} {
   foreach corner {slow fast} {
     set counts($corner) [read_figures $out_dir/counts_$corner.txt {added removed resized nets ripped}]
   }
-  set route [read_figures $out_dir/counts_route.txt {nets retried attempts violations}]
+  set route [read_figures $out_dir/counts_route.txt {nets mode retried attempts violations}]
+  set routed [read_figures $out_dir/figures_routed_slow.txt $timing_keys]
+  set preswap [read_figures $out_dir/counts_swap_before.txt {swapped}]
+  set swapped [read_figures $out_dir/figures_swapped_before_slow.txt $timing_keys]
+  set swap [read_figures $out_dir/counts_swap_routed.txt {swapped}]
   if {![file exists $out_dir/../detail_route/detail_route.rpt]} {
     fail "no detailed route report"
   }
@@ -481,7 +632,13 @@ proc write_summary {} {
   lappend lines [format "%-40s %12d" "cells added" [expr {[dict get $counts(slow) added] + [dict get $counts(fast) added]}]]
   lappend lines [format "%-40s %12d" "nets changed by the repairs" [dict get $route nets]]
   lappend lines [format "%-40s %12d" "untouched nets retried after DRT-1231" [dict get $route retried]]
-  lappend lines [format "%-40s %12d" "routes of the whole database" [dict get $route attempts]]
+  lappend lines [format "%-40s %12d" "cells swapped before the repairs" [dict get $preswap swapped]]
+  lappend lines [format "%-40s %12.1f" "WNS at SS after those swaps (ps)" [dict get $swapped wns]]
+  lappend lines [format "%-40s %12s" "detailed route of the ECO" [dict get $route mode]]
+  lappend lines [format "%-40s %12.1f" "WNS at SS after the route (ps)" [dict get $routed wns]]
+  lappend lines [format "%-40s %12.1f" "TNS at SS after the route (ps)" [dict get $routed tns]]
+  lappend lines [format "%-40s %12d" "cells swapped after the route" [dict get $swap swapped]]
+  lappend lines [format "%-40s %12d" "detailed route attempts" [dict get $route attempts]]
   set handle [open $out_dir/eco.rpt w]
   puts $handle [join $lines "\n"]
   close $handle
@@ -499,9 +656,23 @@ switch $pass {
     set odb_file [expr {$state eq "before" ? $source_odb : $final_odb}]
     write_figures $corner $state [read_corner $odb_file $corner $state]
   }
+  preswap {
+    set_thread_count $threads
+    swap_pass $source_odb before
+  }
+  apply {
+    set state [expr {[info exists ::env(ECO_STATE)] ? $::env(ECO_STATE) : ""}]
+    if {$state eq "before"} {
+      apply_swaps $source_odb before $swapped_odb
+    } elseif {$state eq "routed"} {
+      apply_swaps $routed_odb routed $final_odb
+    } else {
+      fail "set ECO_STATE to before or routed"
+    }
+  }
   slow {
     set_thread_count $threads
-    repair_pass $source_odb slow $pass_odb(slow)
+    repair_pass $swapped_odb slow $pass_odb(slow)
   }
   fast {
     set_thread_count $threads
@@ -509,6 +680,10 @@ switch $pass {
   }
   route {
     route_changed_nets
+  }
+  swap {
+    set_thread_count $threads
+    swap_pass $routed_odb routed
   }
   summary {
     write_summary

@@ -462,6 +462,26 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 0 (router); none judged in sign-off
      - 105,287
      - 14,164
+   * - ``r36_eco_estimates.rst``, trials on r31
+     - 25
+     - the ECO's repairs with the changed nets timed by their estimates and the rest by extraction, threshold-voltage swaps in sessions of their own, the constraints read after the parasitics: SS pass to -3.9 ps by the resizer's estimate, 77 hold buffers at FF
+     - -112.5 before (extracted); -3.9 by the resizer's estimate after the SS pass
+     -
+     - +10.0 (FF, resizer's estimate)
+     -
+     -
+     -
+     -
+   * - ``r37_tree_routed.rst``, r34 routed, and r37s
+     - 25
+     - r34's detailed route (no violation after nine iterations, 9,070 s), the ECO's swaps and repairs on it, and the whole sign-off run on the route without the ECO (r37s): routed tree met in lane 1 and for SRAM lead and sink slew, PD_AON skew 70.5 ps at SS against 60
+     - -83.9 (sign-off, SS); -63.1 after the ECO's swaps, -25.6 by the resizer's estimate after its SS pass
+     - -75.9 (sign-off); -11.9 after the swaps
+     - -13.7 (FF, every mode), -0.6 (TT, func), -2.3 (TT, scan modes)
+     - 0 (50% reserve on M2, 45% on M3, 10% on M4)
+     - 0 (router)
+     -
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

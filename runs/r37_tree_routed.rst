@@ -1,0 +1,189 @@
+r37: r34's tree routed, the ECO's swaps and repairs on it, and its sign-off without the ECO
+============================================================================================
+
+r37 routes r34 (r29's tree with the taps' spare buffers kept, on r22's
+placement) and runs the ECO of r36 on it as far as its repairs. The ECO's route
+of the whole database (about 2.5 h) was not run, and the whole sign-off run
+(r37s) ran on r34's detailed route with no ECO. The detailed route
+ran with ``make detail_route THREADS=8 ROUTE_THREADS=14`` in a clone of the
+repository whose build folder is r34's; the ECO with ``make
+build/eco/repair_fast.odb THREADS=8 ROUTE_THREADS=14`` in the same clone, with
+``flow/eco.tcl`` and the ``Makefile`` of this commit; r37s by hand with the Makefile's
+commands, in a build folder that holds r34's detailed route as its ECO database.
+
+Detailed route
+--------------
+
+The router's full schedule on 14 threads, from r34's global route (no
+overflow, -29.8 ps at SS after its repair):
+
+.. code-block:: text
+
+   iteration              violations  minutes
+   pin access                            7
+   0                          45,962    33
+   1                          10,792    44
+   2                          10,034    35
+   3                             384    20
+   4                              25     5
+   5 to 7 (guides)          6, 5, 5      3
+   8 (stubborn)                    0     4
+   stage                   9,070 s, 36.0 GB peak
+   wire (um), vias         1,024,086, 1,319,794
+
+r31 routed r22's tree in 8,098 s to 0 violations with 45,967, 11,077, 9,919,
+386 and 18 in its first five iterations.
+
+Extraction of the route
+-----------------------
+
+The ECO's first passes read the routed database with its own extraction, one
+corner a session, with the constraints read after the parasitics (r36). Their
+figures are sign-off's (r37s) to the last digit: setup -83.93 ps at SS with
+2,326 endpoints and -75.9 ns in all, hold -13.73 ps at FF, and 844 slew pins
+at SS and 121 at FF. In r35, read in the old order, the ECO had read +7.0 ps of
+hold at FF where sign-off read -1.3 ps.
+
+.. code-block:: text
+
+                                r31 (r22's tree)   r37 (r34's tree)
+   setup WNS at SS (ps)         -112.5             -83.9
+   setup TNS at SS (ns)         -89.7              -75.9
+   hold at SS, FF (ps)          +13.3, -15.2       +3.6, -13.7
+   slew pins at SS, FF          905, 219           844, 121
+   capacitance pins at SS       2                  1
+
+The worst path at SS runs from ``u_lane1/lookup_upper_copy[0]_reg`` to
+``u_lane1/u_lane_ingress.sequence_table[8][24]_reg`` through 38 cells, 20 of
+them buffers that repair added (``load_slew*``, ``wire*``), with one wire of
+94.8 ps behind a BUFx24. Its launch register is clocked at 490.9 ps and its
+capture register at 425.5 ps (24.1 ps of that given back as reconvergence
+pessimism), so 41 ps of the miss is skew inside lane 1.
+
+Routed clock tree
+-----------------
+
+``scripts/clock_report.tcl`` on r37s's final database, extracted:
+
+.. code-block:: text
+
+   corner  skew lane 1  skew PD_AON  across   sink slew  SRAM lead spread
+   SS      51.0 / 60    70.5 / 60    72.7 / 60  64.1 / 85   9.9 / 30
+   TT      39.6 / 50    60.1 / 50    60.2 / 50  53.6 / 60   7.2 / 30
+   FF      33.2 / 40    55.6 / 40    52.6 / 40  51.7 / 60   7.0 / 30
+
+Every SRAM lead lies in its window at every corner (98.1 to 107.9 ps at SS).
+Lane 1 and the sink slew meet the budget; ``PD_AON``'s skew, and with it the
+skew across the boundary, is over it at every corner, from a few always-on
+registers clocked up to 540.3 ps against a mean of 495.0 ps at SS. Which
+registers those are was not read. r35's routed tree of r22 read 95.7, 97.6 and
+111.6 ps at SS.
+
+ECO on the route
+----------------
+
+``preswap``, the threshold-voltage swaps at SS on the extracted route, took
+three attempts:
+
+* r37a, with the global router loaded from the guides: 1,312 swaps, but the
+  router dropped the detailed wires of 3,497 nets of the swapped cells, and the
+  SS pass stopped on its routed-net check.
+* r37b, with the placement source named and no global route: signal 11 in
+  ``GlobalRouter::addDirtyNet`` at the first swap, as in r36's trial 5.
+* r37: the swaps are chosen in one session (the router loaded, as r37a) and
+  applied to the database as read in a second session with no timing
+  (``apply``, 8.7 s), which fails if a net loses its wires. No net lost its
+  wires.
+
+.. code-block:: text
+
+   pass        figures (ECO's own)                                   time (s)
+   before      SS -83.9 ps, TNS -75.9 ns, 844 slew; FF hold -13.7 ps   430 (FF)
+   preswap     1,312 cells swapped to a faster threshold voltage        1,517
+               SS -63.1 ps, TNS -11.9 ns, 829 slew, hold +3.6 ps
+   apply       the swaps applied, every net keeps its wires                 9
+   slow        repair_design: 229 buffers in 191 nets, 58 resized          1,366
+               repair_timing: 597 endpoints; 7 buffers removed, 9 added,
+               237 resized (232 Vt swaps), 32 pin swaps
+               end, before legalization: -25.6 ps, TNS -0.3 ns, 21 slew
+               cells added, removed, resized: 239, 7, 293; 1,204 nets
+               changed, 965 wires destroyed; global route without overflow,
+               every net without wires has guides
+   fast        377 endpoints under the 10 ps hold margin at FF, 123 hold       946
+               buffers; 388 cells added, 773 nets changed, 376 wires
+               destroyed; end, before legalization: hold +10.0 ps, 58 slew
+
+The SS pass now changes 1,204 nets where r32's changed 2,873, since the swaps
+had already taken setup to -63.1 ps. The FF pass times the 1,204 nets that the
+SS pass left without wires at no wire at all, which makes their hold look worse
+(its 123 buffers may include some that the route will not need). Before the
+ECO's route the passes took 4,268 s in all.
+
+Route of the changed nets
+-------------------------
+
+The route mode ``changed`` was tried on r36's trial 4 database (r31's route
+with the new SS and FF passes, 3,400 nets without wires, every net with guides
+from a new global route), on 12 threads. Pin access ended with no DRT-1231,
+and the first iteration went as r32's and r35a's did:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   Completing 30% with 1796702 violations.
+
+A memory guard stopped it when the machine had 4 GB left. The router's
+progress lines count the violations found at the start of each batch of
+workers, and a batch covers a quarter of the die in a checkerboard, so the
+1.8 million come from the whole die, not from one region. A check of the
+routed database of r34 with the router's own ``check_drc`` in a 30 by 30 um box
+found 69 violations (44 end-of-line keep-out, 10 metal spacing, 7 corner
+spacing, 6 end-of-line spacing, 2 minimum width), each naming one net, where
+the route had ended with none. So the router does not read back its own route
+as it wrote it; whether that explains the 1.8 million was not shown. The
+Makefile's ``ECO_ROUTE`` default is now ``full``.
+
+Sign-off run r37s
+-----------------
+
+``signoff run signoff/book_engine.toml --record`` on r37s's final database
+(fill, GDS and netlist of r34's detailed route, with no ECO) took 5,009 s and
+ended ``SIGNOFF FAIL``: 25 checks passed, slack and electrical are open on the
+pending list, and clocks failed only on its pending row, which no longer
+fails (``nothing fails under the pending row book_engine:clocks: remove the
+row``). r22's register's 95.5 ps of clock slew at TT is gone with r29's tree.
+The row is removed, so the next run reads clocks as passed; the run was not
+repeated for that.
+
+.. code-block:: text
+
+   check        r35 (r31's route, ECO)          r37s (r34's route, no ECO)
+   setup, SS    -135.7 ps, 1,870 endpoints      -83.9 ps, 2,326 endpoints, -75.9 ns
+   hold, FF     -1.3 ps func, -5.3 ps scan      -13.7 ps in every mode (17 to 20 endpoints)
+   hold, TT     met                             -0.6 ps func, -2.3 ps scan modes
+   slew pins    160 / 75 / 97 (SS/TT/FF)        844 / 83 / 121
+   capacitance  2 pins                          1 pin (23.2 fF against 23.04)
+   clocks       one pin at 95.5 ps (TT)         passes
+   IR drop      VDD 1.57%, VDD_L1 0.43%,        VDD 1.56%, VDD_L1 0.43%,
+                VSS 1.09%                       VSS 1.13%
+   power        48.1 mW                         47.9 mW
+   DRC, LVS     pass (86,365 stock markers)     pass (85,171 stock markers, 77 windows)
+   cells        105,287 (SLVT 4.1%)             104,320 (+0.3%, SLVT 3.4%)
+
+The hold misses at FF are scan-shift paths, QN to SI between neighbouring
+flops (``u_lane0/u_insert_engine.level[727]_reg`` to
+``u_lane0/read_select[9]_reg``), which the ECO's FF pass repairs with the scan
+enable left free; here no ECO ran. The project scripts on r37s's final
+database: cell count and Vt share, reset check, isolation simulation (50,024
+lane-1 cells forced unknown), power sequence and scan shift pass; the clock
+report fails on ``PD_AON``'s skew (above). The views and read-backs were
+written; the TT view and the IR report first stopped on the missing workload
+activity (``build/activity``, which ``make`` builds from the RTL bench) and ran
+again with r35's activity file, made from the same RTL, bench and cases.
+
+Not run
+-------
+
+The ECO's route of the whole database, its swaps after that route, its
+figures after the ECO and its summary, so r37 has no final database with the
+ECO. Which always-on registers set ``PD_AON``'s skew was not read.

@@ -75,9 +75,14 @@ Routed clock tree
 Every SRAM lead lies in its window at every corner (98.1 to 107.9 ps at SS).
 Lane 1 and the sink slew meet the budget; ``PD_AON``'s skew, and with it the
 skew across the boundary, is over it at every corner, from a few always-on
-registers clocked up to 540.3 ps against a mean of 495.0 ps at SS. Which
-registers those are was not read. r35's routed tree of r22 read 95.7, 97.6 and
-111.6 ps at SS.
+registers clocked up to 540.3 ps against a mean of 495.0 ps at SS. A timing
+session on the same extraction (SS) lists 342 registers after 515 ps; the
+latest, 11 registers at 538 to 540 ps (``u_lane0/read_select[9..11]``,
+``edit_price``, ``edit_size``, two ``sweeping_copy`` flops), hang on three leaf
+buffers, ``clkbuf_leaf_298`` to ``300_clk_regs`` (BUFx8), at x 69 to 75 um and
+y 32 to 55 um in lane 0. ``u_lane0/read_select[9]_reg`` is also the capture
+register of the worst hold path at FF. r35's routed tree of r22 read 95.7, 97.6
+and 111.6 ps at SS.
 
 ECO on the route
 ----------------
@@ -179,11 +184,14 @@ lane-1 cells forced unknown), power sequence and scan shift pass; the clock
 report fails on ``PD_AON``'s skew (above). The views and read-backs were
 written; the TT view and the IR report first stopped on the missing workload
 activity (``build/activity``, which ``make`` builds from the RTL bench) and ran
-again with r35's activity file, made from the same RTL, bench and cases.
+again with r35's activity file, made from the same RTL, bench and cases. The
+IR view at 1.25 times the peak workload (67.1 mW, SRAMs at 3.5 mW each) reads
+a worst static drop of 1.88% on VDD, 0.91% on VDD_L1 and 1.94% on VSS (r35:
+1.88% on VDD).
 
 Not run
 -------
 
 The ECO's route of the whole database, its swaps after that route, its
 figures after the ECO and its summary, so r37 has no final database with the
-ECO. Which always-on registers set ``PD_AON``'s skew was not read.
+ECO. Why the three late leaves sit 45 ps after the mean was not read.

@@ -115,8 +115,8 @@ Open items; each sign-off miss also stands in `signoff/pending`:
   wire, take setup at SS from -83.9 to -63.1 ps, and its repairs reach -25.6 ps and +10.0 ps of hold at
   FF by the resizer's estimates; their route was not run (`runs/r37_tree_routed.rst`).
 - The routed tree of r34 meets the budget in lane 1, for the SRAM lead and for sink slew, but `PD_AON`'s
-  skew is 70.5 ps at SS against 60 (72.7 across the boundary), from a few late always-on registers not
-  yet identified (`runs/r37_tree_routed.rst`).
+  skew is 70.5 ps at SS against 60 (72.7 across the boundary), set by 11 lane-0 registers on three late
+  leaf buffers (`runs/r37_tree_routed.rst`).
 - Setup reads 54 ps worse on r34's route (-83.9 ps) than after its global route and repair (-29.8 ps);
   the worst path crosses lane 1 through 20 repair buffers with 41 ps of skew against it.
 - `make signoff` from a clean checkout would take about 11 hours by the stages' recorded times (not

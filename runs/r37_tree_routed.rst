@@ -189,6 +189,18 @@ IR view at 1.25 times the peak workload (67.1 mW, SRAMs at 3.5 mW each) reads
 a worst static drop of 1.88% on VDD, 0.91% on VDD_L1 and 1.94% on VSS (r35:
 1.88% on VDD).
 
+Checks of the new passes on bad inputs
+--------------------------------------
+
+Each was run once by hand: ``apply`` with a list that names a cell the
+database does not hold stopped with ``eco: ERROR no cell no_such_cell or master
+BUFx2_ASAP7_75t_R for the swap`` (status 1, no database written); the summary
+stopped on a missing ``counts_swap_routed.txt`` and on a line of it with no
+value (``unparsed line``), each with status 1, and wrote the whole table from a
+complete set of made-up figure files. The SS pass's routed-net check stopped
+on r37a's swapped database; ``apply`` now makes the same check before it
+writes one, and was not yet run on a database that fails it.
+
 Not run
 -------
 

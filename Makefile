@@ -171,7 +171,8 @@ detail_route: $(BUILD)/detail_route/$(DESIGN).odb
 # ECO after detailed route, each pass in an OpenROAD session of its own, because each corner is
 # timed alone: hold at FF before any change, threshold-voltage swaps at SS, repair at SS and then
 # at FF with a global route, the detailed route of the changed nets, swaps at SS again on the
-# ECO's route, the figures at each corner after it, and the summary.
+# ECO's route, the figures at each corner after it, and the summary. No pass that writes a
+# database extracts it; the extraction of the SS pass's database at FF has a session of its own.
 .PHONY: eco
 
 define eco_pass
@@ -199,7 +200,10 @@ $(BUILD)/eco/swapped.odb: $(BUILD)/eco/swaps_before.txt
 $(BUILD)/eco/repair_slow.odb: $(BUILD)/eco/swapped.odb
 	$(call eco_pass,slow)
 
-$(BUILD)/eco/repair_fast.odb: $(BUILD)/eco/repair_slow.odb
+$(BUILD)/eco/repaired_fast.spef: $(BUILD)/eco/repair_slow.odb
+	$(call eco_pass,extract,fast,repaired)
+
+$(BUILD)/eco/repair_fast.odb: $(BUILD)/eco/repaired_fast.spef
 	$(call eco_pass,fast)
 
 $(BUILD)/eco/routed.odb: $(BUILD)/eco/repair_fast.odb

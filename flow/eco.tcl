@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] helpers.tcl]
 set out_dir $build_dir/eco
 file mkdir $out_dir
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
-if {$pass ni {report preswap apply slow fast route swap summary}} {
-  puts "eco: ERROR set ECO_PASS to report, preswap, apply, slow, fast, route, swap or summary"
+if {$pass ni {report preswap apply slow extract fast route swap summary}} {
+  puts "eco: ERROR set ECO_PASS to report, preswap, apply, slow, extract, fast, route, swap or summary"
   exit 1
 }
 
@@ -27,7 +27,7 @@ set final_odb $out_dir/$design_name.odb
 # Read a database at one corner and time it with its own extraction. Every signal net with pins
 # must be routed, apart from the nets that the SS pass unrouted for the router. The FF pass times
 # those without wire, which makes their hold look worse, not better.
-proc read_corner {odb_file corner tag {unrouted_allowed {}}} {
+proc read_corner {odb_file corner tag {unrouted_allowed {}} {spef_in ""}} {
   global liberty liberty_fast place_vts macro_liberty dont_use_cells extraction_rules sdc_file out_dir
   suppress_message STA 1212
   define_corners $corner
@@ -54,13 +54,20 @@ proc read_corner {odb_file corner tag {unrouted_allowed {}}} {
       incr unrouted
     }
   }
-  if {![file exists $extraction_rules]} {
-    fail "no extraction rules at $extraction_rules"
+  if {$spef_in ne ""} {
+    if {![file exists $spef_in] || [file size $spef_in] == 0} {
+      fail "$spef_in is missing or empty"
+    }
+    set spef_file $spef_in
+  } else {
+    if {![file exists $extraction_rules]} {
+      fail "no extraction rules at $extraction_rules"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_rules
+    set spef_file $out_dir/${tag}_$corner.spef
+    write_spef $spef_file
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $extraction_rules
-  set spef_file $out_dir/${tag}_$corner.spef
-  write_spef $spef_file
   read_spef -corner $corner $spef_file
 
   # Read the constraints with the extracted parasitics, and the parasitics again after them, as the
@@ -71,7 +78,7 @@ proc read_corner {odb_file corner tag {unrouted_allowed {}}} {
   set ::clock_tree_built 1
   read_constraints $sdc_file
   read_spef -corner $corner $spef_file
-  puts "eco: read $odb_file at $corner, extracted, $unrouted signal nets without wires"
+  puts "eco: read $odb_file at $corner with [file tail $spef_file], $unrouted signal nets without wires"
   return $unrouted
 }
 
@@ -245,11 +252,16 @@ proc report_repaired {corner} {
 }
 
 # Repair at one corner and route the changed nets globally
-proc repair_pass {odb_in corner odb_out} {
+# A database that a session with an extraction writes reads back into the router with its wires
+# changed: the router's own check found about 60,000 violations in a 30 by 30 um box of r34's route
+# after read_db, extract_parasitics and write_db, against 69 on the route as it was written, and
+# the same on r37's SS pass (r37). So no pass that writes a database extracts: each repair pass
+# reads the parasitics that a session of their own extracted from its input database.
+proc repair_pass {odb_in corner odb_out spef_in} {
   global design_name out_dir setup_margin_ps hold_margin_ps signal_layers clock_layers route_congestion_iterations
 
   set unrouted_allowed [expr {$corner eq "fast" ? [read_net_list $out_dir/nets_slow.txt] : {}}]
-  set unrouted [read_corner $odb_in $corner $corner $unrouted_allowed]
+  set unrouted [read_corner $odb_in $corner $corner $unrouted_allowed $spef_in]
   set block [ord::get_db_block]
   remove_fillers
 
@@ -671,12 +683,18 @@ switch $pass {
     }
   }
   slow {
+    # The swaps change no wire and no net, so the extraction of the detailed route serves
     set_thread_count $threads
-    repair_pass $swapped_odb slow $pass_odb(slow)
+    repair_pass $swapped_odb slow $pass_odb(slow) $out_dir/before_slow.spef
+  }
+  extract {
+    # Extract the SS pass's database at FF, in a session that writes no database
+    set_thread_count $threads
+    read_corner $pass_odb(slow) fast repaired [read_net_list $out_dir/nets_slow.txt]
   }
   fast {
     set_thread_count $threads
-    repair_pass $pass_odb(slow) fast $pass_odb(fast)
+    repair_pass $pass_odb(slow) fast $pass_odb(fast) $out_dir/repaired_fast.spef
   }
   route {
     route_changed_nets

@@ -144,9 +144,32 @@ workers, and a batch covers a quarter of the die in a checkerboard, so the
 routed database of r34 with the router's own ``check_drc`` in a 30 by 30 um box
 found 69 violations (44 end-of-line keep-out, 10 metal spacing, 7 corner
 spacing, 6 end-of-line spacing, 2 minimum width), each naming one net, where
-the route had ended with none. So the router does not read back its own route
-as it wrote it; whether that explains the 1.8 million was not shown. The
-Makefile's ``ECO_ROUTE`` default is now ``full``.
+the route had ended with none. The same check in the same box, on other databases:
+
+.. code-block:: text
+
+   database                                                    violations in the box
+   r31's detailed route (r22's tree)                            91
+   r34's detailed route                                         69
+   r34's route with r37's swaps applied (read_db, swaps,        69
+   write_db: no extraction in the session)
+   r34's route after read_db, extract_parasitics, write_db      60,360
+   r37's repair_slow.odb (SS pass: extraction, repairs)         59,540
+   r36's trial 4 repair_fast.odb (the route trial's input)      58,134
+
+Each of the last three holds 10,000 or more shorts (signal nets on M2 against
+VSS), rect-only, minimum-area and metal-spacing violations. So a database
+that a session writes after ``extract_parasitics`` reads back into the router
+with its wires changed; every ECO repair pass so far extracted and wrote its
+database in one session, which accounts for the 1.8 million violations of
+r32, r35a and this trial. Whether the wires themselves or only the router's
+reading of them changed was not read: r35's sign-off passed DRC, but its
+route pass had destroyed every wire first. No pass that writes a database now
+extracts it: the SS pass reads the preswap pass's extraction of the detailed
+route (the swaps change no wire and no net), and a pass of its own,
+``extract``, writes the SPEF of the SS pass's database at FF for the FF pass.
+``ECO_ROUTE`` stays at ``full`` until the route of the changed nets alone has
+run on a database written so.
 
 Sign-off run r37s
 -----------------
@@ -206,4 +229,7 @@ Not run
 
 The ECO's route of the whole database, its swaps after that route, its
 figures after the ECO and its summary, so r37 has no final database with the
-ECO. Why the three late leaves sit 45 ps after the mean was not read.
+ECO. The ``extract`` pass and the repair passes that read a SPEF instead of
+extracting were written after r37's passes and have not run; r37's
+``repair_slow.odb`` and ``repair_fast.odb`` were written by sessions that
+extracted, so only a route of the whole database would serve them. Why the three late leaves sit 45 ps after the mean was not read.

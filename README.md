@@ -110,8 +110,11 @@ Open items; each sign-off miss also stands in `signoff/pending`:
 
 - The ECO routes the whole database again (2.5 h on r31's route, r35): the router would not route the
   changed nets alone over the kept wires (1.8 million violations at 30% of its first iteration in r32,
-  r35a and r37, the last with every net given guides by a new global route). Its own extraction now
-  gives sign-off's figures exactly (r37). On r34's route its threshold-voltage swaps, which change no
+  r35a and r37). The cause found in r37: every repair pass had extracted and written its database in
+  one session, and a database written after `extract_parasitics` reads back into the router with its
+  wires changed (60,360 violations in a 30 um box against 69). No pass that writes a database now
+  extracts; the route of the changed nets alone has not yet run on a database written so. The ECO's
+  own extraction now gives sign-off's figures exactly (r37). On r34's route its threshold-voltage swaps, which change no
   wire, take setup at SS from -83.9 to -63.1 ps, and its repairs reach -25.6 ps and +10.0 ps of hold at
   FF by the resizer's estimates; their route was not run (`runs/r37_tree_routed.rst`).
 - The routed tree of r34 meets the budget in lane 1, for the SRAM lead and for sink slew, but `PD_AON`'s

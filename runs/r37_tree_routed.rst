@@ -171,6 +171,26 @@ route (the swaps change no wire and no net), and a pass of its own,
 ``ECO_ROUTE`` stays at ``full`` until the route of the changed nets alone has
 run on a database written so.
 
+A short trial of that route (r37c) destroyed the wires of 200 signal nets of
+r34's route in a session with no extraction, wrote the database and ran the
+route pass with ``ECO_ROUTE=changed`` on 12 threads:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   [ERROR DRT-1231] Pin u_lane0/u_lane_ingress.sequence_table\[12\]\[25\]_reg/SI does not have access point
+   Completing 30% with 209 violations.
+   Completing 40% with 209 violations.
+   [ERROR DRT-1231] Pin u_lane0/u_insert_engine.level\[1047\]_reg/D does not have access point
+   eco: DRT-1231 on attempt 1, wires of 2 more nets destroyed
+
+So on a database written without an extraction the first iteration holds 209
+violations at 30%, not 1.8 million, and the router stops on pins of nets that
+no pass touched, as on r31's unchanged route in r35; the pass destroyed those two nets'
+wires and began its second attempt (28 GB at its peak). The trial was stopped
+in that attempt to end the run on time, so whether the route ends clean, and
+in how long, is not known.
+
 Sign-off run r37s
 -----------------
 

@@ -113,7 +113,9 @@ Open items; each sign-off miss also stands in `signoff/pending`:
   r35a and r37). The cause found in r37: every repair pass had extracted and written its database in
   one session, and a database written after `extract_parasitics` reads back into the router with its
   wires changed (60,360 violations in a 30 um box against 69). No pass that writes a database now
-  extracts; the route of the changed nets alone has not yet run on a database written so. The ECO's
+  extracts. On a database written without one, a trial route of 200 changed nets held 209 violations
+  at 30% of its first iteration and met DRT-1231 on two untouched pins, whose wires the pass destroyed
+  before its second attempt; it was stopped there, so that route has not yet ended. The ECO's
   own extraction now gives sign-off's figures exactly (r37). On r34's route its threshold-voltage swaps, which change no
   wire, take setup at SS from -83.9 to -63.1 ps, and its repairs reach -25.6 ps and +10.0 ps of hold at
   FF by the resizer's estimates; their route was not run (`runs/r37_tree_routed.rst`).

@@ -187,9 +187,11 @@ route pass with ``ECO_ROUTE=changed`` on 12 threads:
 So on a database written without an extraction the first iteration holds 209
 violations at 30%, not 1.8 million, and the router stops on pins of nets that
 no pass touched, as on r31's unchanged route in r35; the pass destroyed those two nets'
-wires and began its second attempt (28 GB at its peak). The trial was stopped
-in that attempt to end the run on time, so whether the route ends clean, and
-in how long, is not known.
+wires and began its second attempt (28 GB at its peak). The second attempt's
+first iteration read 209 violations at 10% and 20% (the first attempt's) and
+418 at 30% and 40%, with no new DRT-1231; it was stopped there, 43 minutes
+after the pass began, so whether the route ends clean, and in how long, is not
+known.
 
 Sign-off run r37s
 -----------------

@@ -206,8 +206,22 @@ $(BUILD)/eco/repaired_fast.spef: $(BUILD)/eco/repair_slow.odb
 $(BUILD)/eco/repair_fast.odb: $(BUILD)/eco/repaired_fast.spef
 	$(call eco_pass,fast)
 
+# The route pass runs one detailed route a session. Where it exits with 2, DRT-1231 named nets
+# that still had wires, and the next session destroys their wires before it routes.
+ECO_ROUTE_ATTEMPTS ?= 4
+
 $(BUILD)/eco/routed.odb: $(BUILD)/eco/repair_fast.odb
-	$(call eco_pass,route)
+	@rm -f $(BUILD)/eco/nets_retry.txt $(BUILD)/eco/route_*.log $(BUILD)/eco/detailed_route_*.log $@
+	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  echo "== eco: route, attempt $$attempt"; \
+	  status=0; \
+	  ECO_PASS=route ECO_ATTEMPT=$$attempt \
+	    /usr/bin/time -f "eco route $$attempt %e s elapsed, %M KB peak" -a -o $(BUILD)/eco/runtime.txt \
+	    $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/route_$$attempt.log || status=$$?; \
+	  if [ $$status -eq 0 ] && [ -f $@ ]; then exit 0; fi; \
+	  if [ $$status -ne 2 ]; then echo "eco: route attempt $$attempt failed with status $$status"; exit 1; fi; \
+	done; \
+	echo "eco: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) route attempts"; exit 1
 
 $(BUILD)/eco/swaps_routed.txt: $(BUILD)/eco/routed.odb
 	$(call eco_pass,swap)

@@ -346,9 +346,12 @@ proc repair_pass {odb_in corner odb_out spef_in} {
   puts "eco: wrote $odb_out"
 }
 
-# Route the repaired database in detail. Where the router stops on a pin without an access point
-# (DRT-1231) on a net that still has wires, that net's wires are destroyed and the route runs
-# again; on a net without wires the stage fails.
+# Route the repaired database in detail, once a session. Where the router stops on a pin without
+# an access point (DRT-1231) on a net that still has wires, the pass adds that net to
+# nets_retry.txt and exits with 2, and the Makefile runs it again in a new session, which
+# destroys the wires of every net on that list before it routes. A second detailed_route in the
+# same session keeps the router's state from the first: in r38 it started from the first
+# attempt's 4,146 violations and reached 8,285 at 30% of its first iteration.
 proc route_changed_nets {} {
   global pass_odb routed_odb out_dir threads detail_route_bottom_layer detail_route_top_layer clock_layers
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
@@ -416,14 +419,32 @@ proc route_changed_nets {} {
     puts "eco: the $unrouted nets without wires are routed, every other net keeps its wires"
   }
 
+  # The nets that DRT-1231 named in this stage's earlier sessions
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+  set retry_file $out_dir/nets_retry.txt
   set retried {}
-  set max_attempts 4
-  for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
-    set log_file $out_dir/detailed_route_$attempt.log
-    set failed [catch {tee -file $log_file [list detailed_route -output_drc $out_dir/violations.rpt -verbose 1]} message]
-    if {!$failed} {
-      break
+  if {$attempt > 1} {
+    if {![file exists $retry_file]} {
+      fail "attempt $attempt without $retry_file"
     }
+    set retried [read_net_list $retry_file]
+  }
+  set fresh 0
+  foreach name [dict keys $retried] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "$retry_file names $name, which is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr fresh
+    }
+  }
+  puts "eco: route attempt $attempt, wires of $fresh nets named by DRT-1231 before destroyed"
+
+  set log_file $out_dir/detailed_route_$attempt.log
+  set failed [catch {tee -file $log_file [list detailed_route -output_drc $out_dir/violations.rpt -verbose 1]} message]
+  if {$failed} {
     set text $message
     if {[file exists $log_file]} {
       set handle [open $log_file]
@@ -434,7 +455,7 @@ proc route_changed_nets {} {
     if {[llength $pins] == 0} {
       fail "detailed route stopped (attempt $attempt): $message"
     }
-    set fresh 0
+    set named 0
     foreach {line pin} $pins {
       set iterm [$block findITerm $pin]
       set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
@@ -445,20 +466,22 @@ proc route_changed_nets {} {
       if {$net eq "NULL"} {
         fail "DRT-1231 names $pin, which is on no net of the database"
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        dict set retried [$net getName] 1
-        incr fresh
+      # A net that was without wires when this session routed gains nothing from another session
+      if {[dict exists $retried [$net getName]] || [dict exists $rerouted [$net getName]]} {
+        puts "eco: DRT-1231 on $pin, whose net [$net getName] was routed from no wires"
+        continue
       }
+      dict set retried [$net getName] 1
+      incr named
     }
-    if {$fresh == 0} {
-      fail "DRT-1231 again on [expr {[llength $pins] / 2}] pins whose nets are unrouted already"
+    if {$named == 0} {
+      fail "DRT-1231 on [expr {[llength $pins] / 2}] pins whose nets were routed from no wires"
     }
-    puts "eco: DRT-1231 on attempt $attempt, wires of $fresh more nets destroyed"
-  }
-  if {$attempt > $max_attempts} {
-    fail "detailed route stopped with DRT-1231 $max_attempts times"
+    set handle [open $retry_file w]
+    puts $handle [join [lsort [dict keys $retried]] "\n"]
+    close $handle
+    puts "eco: DRT-1231 on attempt $attempt, $named more nets for the next attempt in $retry_file"
+    exit 2
   }
   set violations [detailed_route_num_drvs]
   write_db $routed_odb

@@ -8,9 +8,10 @@ THREADS ?= 8
 ROUTE_THREADS ?= 14
 # Last search-and-repair iteration of detailed routing, from 0; empty runs the router's schedule
 ROUTE_END_ITER ?=
-# Detailed route of the ECO: full routes every signal net again from its guides; changed routes
-# only the nets that the repairs changed, which stopped in its first iteration on this design (r37)
-ECO_ROUTE ?= full
+# Detailed route of the ECO: changed routes only the nets that the repairs changed and keeps every
+# other net's wires (r38: 1,968 nets to no violation in 1 h 35 min, in three sessions); full routes
+# every signal net again from its guides (r35: 2 h 26 min)
+ECO_ROUTE ?= changed
 LEVELS ?= 25
 BUILD ?= build
 DESIGN := book_engine

@@ -316,7 +316,12 @@ Runs are named by their record in ``runs/``.
        own trees, strays on leaf buffers: 54.1 ps at the tree stage); r34
        (the taps' spare buffers kept: every figure met at SS, TT and FF
        after hold repair, 50.4 ps across the domains at SS, placement
-       estimate). Open until a routed tree meets the budget.
+       estimate); r37s (r34's tree routed: lane 1 51.0 ps, SRAM lead spread
+       9.9 ps, PD_AON 70.5 ps at SS, over); r39 (cause: the routed net of
+       ``clkbuf_5_8_0_clk_regs`` runs about 108 um to a leaf 45 um away; the
+       clock nets' Steiner trees at alpha 1.0 took PD_AON's skew from 58.6
+       to 54.6 ps at global route, not routed). Open until a routed tree
+       meets the budget.
    * - R4
      - With the SRAMs clocked 91 to 180 ps ahead of their registers, r15's
        sign-off finds hold at -21.6 ps at SS on a queue SRAM's read data, whose

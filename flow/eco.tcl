@@ -401,7 +401,8 @@ proc route_changed_nets {} {
   # With the other nets' wires kept, r32's first iteration reached 1.78 million violations at 30%,
   # as did r35's with the untouched nets' guides cleared and r37's with every net's guides from a
   # new global route; on r31's route with no change the router stopped with DRT-1231 on a pin that
-  # no pass had touched.
+  # no pass had touched. Those databases had been written after an extraction. On r38's, written
+  # without one, the route of 1,968 changed nets ended with no violation after 30 iterations.
   set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : ""}]
   if {$mode ni {changed full}} {
     fail "set ECO_ROUTE to changed or full"

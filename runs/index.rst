@@ -482,6 +482,26 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 0 (router)
      -
      -
+   * - ``r38_eco_changed_route.rst``, r34 with the ECO
+     - 25
+     - the ECO on r34's route with only the 1,968 changed nets routed again (three sessions, DRT-1231 twice on untouched pins, then no violation after 30 iterations): hold at FF +8.2 ps, slew pins at SS 844 to 60, setup at SS worse
+     - -96.8 (ECO's extraction at SS; -83.9 before); -25.6 by the resizer's estimate before the route
+     - -34.1 (-75.9 before)
+     - +8.2 (FF), +28.6 (SS)
+     -
+     - 0 (router)
+     -
+     -
+   * - ``r39_clock_steiner.rst``, probes on r37s and r34
+     - 25
+     - why PD_AON's late leaves are late (a clock net routed about 108 um to a leaf 45 um away), and the clock nets' Steiner trade-off at 1.0 at global route: PD_AON skew 58.6 to 54.6 ps by the global route's estimate, not routed
+     - -150.0 and -114.4 (global route before repair, default and 1.0)
+     - -56.5 and -60.4
+     - +20.6 and +16.1 (SS)
+     -
+     -
+     -
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -485,7 +485,7 @@ last row gives sign-off's own figures on its routed and extracted database.
    * - ``r38_eco_changed_route.rst``, r34 with the ECO
      - 25
      - the ECO on r34's route with only the 1,968 changed nets routed again (three sessions, DRT-1231 twice on untouched pins, then no violation after 30 iterations): hold at FF +8.2 ps, slew pins at SS 844 to 60, setup at SS worse
-     - -96.8 (ECO's extraction at SS; -83.9 before); -25.6 by the resizer's estimate before the route
+     - -96.8 (sign-off r38s and the ECO's extraction at SS; -83.9 before); -25.6 by the resizer's estimate before the route
      - -34.1 (-75.9 before)
      - +8.2 (FF), +28.6 (SS)
      -

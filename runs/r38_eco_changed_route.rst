@@ -121,3 +121,73 @@ and two stages, ``u_lane0/load_slew4572`` (BUFx24, 66 loads, 82.6 fF) and
 lane 1's copy of the same register to the same table, with 41 ps of skew
 against it. The capacitance count of this stage reads 0 at SS where r37s's
 sign-off found one pin over (23.21 fF against 23.04).
+
+Final database and project scripts
+----------------------------------
+
+``make -o build/eco/book_engine.odb final`` wrote the final database, DEF,
+netlist and GDS (53 s). Then, by hand with the Makefile's commands in the same
+clone, the clock report at each corner and the project's scripts, beside the
+sign-off run:
+
+.. code-block:: text
+
+   script                     result
+   clock report, SS           over: PD_AON skew 72.4 ps (budget 60), across the boundary 72.3;
+                              lane 1 50.0, SRAM lead spread 10.2, sink slew 64.1 ps met
+   clock report, TT           over: PD_AON 62.2 ps (50), across 59.5; lane 1 38.2 met
+   clock report, FF           over: PD_AON 57.6 ps (40), across 52.0; lane 1 32.0 met
+   bump sources               pass (signoff/power_sources.toml matches the database)
+   cell report                pass: 104,940 cells (+0.9% against 104,000), SLVT 5.3%
+                              (LVT 23.6%, RVT 71.1%)
+   reset check                pass (rst_n 33.1 ns, presetn 34.0 ns)
+   isolation simulation       pass: 50,321 lane-1 cells unknown, 241 clamps and no fault,
+                              update period 34 and latency 38 cycles
+   power sequence simulation  pass
+   scan shift simulation      pass: 8 chains, 10,987 flops
+
+The hand-off views of this database ran beside the sign-off run, with the
+Makefile's commands, one session a corner: GDS, netlist, UPF, abstract LEF,
+Liberty and SPEF at SS, TT and FF, the SDC of each mode, and the IR report of
+each rail at 1.25 times the workload. Every session and read-back (database,
+abstract, netlist, UPF) exited 0. The IR report reads 1.876% (13.1 mV) on VDD
+at 34.0 mW and 0.894% (6.3 mV) on VDD_L1 at 33.2 mW, from the bumps of
+``signoff/power_sources.toml``.
+
+Sign-off run r38s
+-----------------
+
+``signoff run signoff/book_engine.toml --record`` from the repository's root,
+with ``build`` linked to r34's build folder (4,274 s, beside the project's
+scripts and views). It ended **SIGNOFF OPEN**: 26 checks pass, and slack and
+electrical are open, both on the pending list. The first start of the run, in
+the clone, was stopped after 2 minutes, since from there its lock check found
+no locked limits to compare (N/A).
+
+.. code-block:: text
+
+   check        r37s (no ECO)                    r38s (ECO)
+   routing      pass, 1,024,086 um               pass, 1,026,236 um, 0 router violations
+   drc          pass, 85,171 stock markers       pass, 85,691 stock markers, 0 judged
+   lvs          pass                             pass
+   gatesim      pass                             pass
+   clocks       pass (failed on a stale row)     pass
+   slack        setup SS -83.9 ps (2,326 ends),  setup SS -96.8 ps (823 endpoints, -34.1 ns);
+                hold FF -13.7, TT -0.6/-2.3 ps   hold met: SS +28.6, TT +16.9, FF +8.2 ps
+   electrical   slew 844/83/121 pins SS/TT/FF,   slew 60/21/63 pins (worst u_lane1/_58268_/B,
+                capacitance 1 pin                373.9 ps at SS), capacitance met
+   power        47.9 mW                          47.9 mW
+   ir           VDD 1.56%, VDD_L1 0.43%,         VDD 1.56%, VDD_L1 0.43%, VSS 1.13%
+                VSS 1.13%
+
+What was not run
+----------------
+
+* ``make signoff`` as one command: the stages ran as described above, the
+  route pass from its second attempt by hand, and the final stage, views,
+  clock reports, sign-off run and scripts as separate commands.
+* The route of the first iteration's violations by location: their bands
+  were read from the log only.
+* CI on this commit: the Makefile's new route recipe was tested with a
+  stand-in for OpenROAD (a retry that passes, a failure, and DRT-1231 in every
+  attempt, which fails after four), and ``make -n ci-place`` parses.

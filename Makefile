@@ -174,77 +174,100 @@ detail_route: $(BUILD)/detail_route/$(DESIGN).odb
 # at FF with a global route, the detailed route of the changed nets, swaps at SS again on the
 # ECO's route, the figures at each corner after it, and the summary. No pass that writes a
 # database extracts it; the extraction of the SS pass's database at FF has a session of its own.
+# The ECO runs in ECO_ROUNDS rounds: the first repairs the detailed route in eco/, and each later
+# round repairs the round before it, in eco2/ and so on, timing the nets that the round before
+# changed by their extraction in place of their estimate.
 .PHONY: eco
+ECO_ROUNDS ?= 2
+ECO_DIRS := eco $(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),eco$(round))
+ECO_LAST := $(lastword $(ECO_DIRS))
+export ECO_LAST
 
+# One pass of round $(1): pass, corner, state
 define eco_pass
-	@mkdir -p $(BUILD)/eco
-	@echo "== eco: $(strip $(1) $(2) $(3))"
-	ECO_PASS=$(1) ECO_CORNER=$(2) ECO_STATE=$(3) \
-	  /usr/bin/time -f "eco $(strip $(1) $(2) $(3)) %e s elapsed, %M KB peak" -a -o $(BUILD)/eco/runtime.txt \
-	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/$(subst $() ,_,$(strip $(1) $(2) $(3))).log
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1): $(strip $(2) $(3) $(4))"
+	ECO_DIR=$(1) ECO_SOURCE=$(ECO_SOURCE_$(1)) ECO_SOURCE_REPORT=$(ECO_REPORT_$(1)) \
+	  ECO_PASS=$(2) ECO_CORNER=$(3) ECO_STATE=$(4) \
+	  /usr/bin/time -f "$(1) $(strip $(2) $(3) $(4)) %e s elapsed, %M KB peak" -a -o $(BUILD)/$(1)/runtime.txt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/$(subst $() ,_,$(strip $(2) $(3) $(4))).log
 endef
-
-$(BUILD)/eco/inputs.sha256: $(BUILD)/detail_route/$(DESIGN).odb FORCE
-	@flow/stamp.sh $@ $< $(BUILD)/detail_route/detail_route.rpt flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON) \
-	  -- THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE)
-
-$(BUILD)/eco/figures_before_fast.txt: $(BUILD)/eco/inputs.sha256 | $(LIB_COPIES)
-	@rm -f $(BUILD)/eco/runtime.txt
-	$(call eco_pass,report,fast,before)
-
-$(BUILD)/eco/swaps_before.txt: $(BUILD)/eco/figures_before_fast.txt
-	$(call eco_pass,preswap)
-
-$(BUILD)/eco/swapped.odb: $(BUILD)/eco/swaps_before.txt
-	$(call eco_pass,apply,,before)
-
-$(BUILD)/eco/repair_slow.odb: $(BUILD)/eco/swapped.odb
-	$(call eco_pass,slow)
-
-$(BUILD)/eco/repaired_fast.spef: $(BUILD)/eco/repair_slow.odb
-	$(call eco_pass,extract,fast,repaired)
-
-$(BUILD)/eco/repair_fast.odb: $(BUILD)/eco/repaired_fast.spef
-	$(call eco_pass,fast)
 
 # The route pass runs one detailed route a session. Where it exits with 2, DRT-1231 named nets
 # that still had wires, and the next session destroys their wires before it routes.
 ECO_ROUTE_ATTEMPTS ?= 4
 
-$(BUILD)/eco/routed.odb: $(BUILD)/eco/repair_fast.odb
-	@rm -f $(BUILD)/eco/nets_retry.txt $(BUILD)/eco/route_*.log $(BUILD)/eco/detailed_route_*.log $@
-	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  echo "== eco: route, attempt $$attempt"; \
+# Round in folder $(1), repairing database $(2) whose router violations are in $(3), after the
+# summary $(4) of the round before
+define eco_round
+ECO_SOURCE_$(1) := $(2)
+ECO_REPORT_$(1) := $(3)
+
+$(BUILD)/$(1)/inputs.sha256: $(2) $(4) FORCE
+	@flow/stamp.sh $$@ $(2) $(3) flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE)
+
+$(BUILD)/$(1)/figures_before_fast.txt: $(BUILD)/$(1)/inputs.sha256 | $(LIB_COPIES)
+	@rm -f $(BUILD)/$(1)/runtime.txt
+	$$(call eco_pass,$(1),report,fast,before)
+
+$(BUILD)/$(1)/swaps_before.txt: $(BUILD)/$(1)/figures_before_fast.txt
+	$$(call eco_pass,$(1),preswap)
+
+$(BUILD)/$(1)/swapped.odb: $(BUILD)/$(1)/swaps_before.txt
+	$$(call eco_pass,$(1),apply,,before)
+
+$(BUILD)/$(1)/repair_slow.odb: $(BUILD)/$(1)/swapped.odb
+	$$(call eco_pass,$(1),slow)
+
+$(BUILD)/$(1)/repaired_fast.spef: $(BUILD)/$(1)/repair_slow.odb
+	$$(call eco_pass,$(1),extract,fast,repaired)
+
+$(BUILD)/$(1)/repair_fast.odb: $(BUILD)/$(1)/repaired_fast.spef
+	$$(call eco_pass,$(1),fast)
+
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/repair_fast.odb
+	@rm -f $(BUILD)/$(1)/nets_retry.txt $(BUILD)/$(1)/route_*.log $(BUILD)/$(1)/detailed_route_*.log $$@
+	@for attempt in $$$$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  echo "== $(1): route, attempt $$$$attempt"; \
 	  status=0; \
-	  ECO_PASS=route ECO_ATTEMPT=$$attempt \
-	    /usr/bin/time -f "eco route $$attempt %e s elapsed, %M KB peak" -a -o $(BUILD)/eco/runtime.txt \
-	    $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/route_$$attempt.log || status=$$?; \
-	  if [ $$status -eq 0 ] && [ -f $@ ]; then exit 0; fi; \
-	  if [ $$status -ne 2 ]; then echo "eco: route attempt $$attempt failed with status $$status"; exit 1; fi; \
+	  ECO_DIR=$(1) ECO_SOURCE=$(2) ECO_SOURCE_REPORT=$(3) ECO_PASS=route ECO_ATTEMPT=$$$$attempt \
+	    /usr/bin/time -f "$(1) route $$$$attempt %e s elapsed, %M KB peak" -a -o $(BUILD)/$(1)/runtime.txt \
+	    $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/route_$$$$attempt.log || status=$$$$?; \
+	  if [ $$$$status -eq 0 ] && [ -f $$@ ]; then exit 0; fi; \
+	  if [ $$$$status -ne 2 ]; then echo "$(1): route attempt $$$$attempt failed with status $$$$status"; exit 1; fi; \
 	done; \
-	echo "eco: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) route attempts"; exit 1
+	echo "$(1): DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) route attempts"; exit 1
 
-$(BUILD)/eco/swaps_routed.txt: $(BUILD)/eco/routed.odb
-	$(call eco_pass,swap)
+$(BUILD)/$(1)/swaps_routed.txt: $(BUILD)/$(1)/routed.odb
+	$$(call eco_pass,$(1),swap)
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/swaps_routed.txt
-	$(call eco_pass,apply,,routed)
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/swaps_routed.txt
+	$$(call eco_pass,$(1),apply,,routed)
 
-$(BUILD)/eco/figures_after_slow.txt: $(BUILD)/eco/$(DESIGN).odb
-	$(call eco_pass,report,slow,after)
+$(BUILD)/$(1)/figures_after_slow.txt: $(BUILD)/$(1)/$(DESIGN).odb
+	$$(call eco_pass,$(1),report,slow,after)
 
-$(BUILD)/eco/figures_after_fast.txt: $(BUILD)/eco/figures_after_slow.txt
-	$(call eco_pass,report,fast,after)
+$(BUILD)/$(1)/figures_after_fast.txt: $(BUILD)/$(1)/figures_after_slow.txt
+	$$(call eco_pass,$(1),report,fast,after)
 
-$(BUILD)/eco/eco.rpt: $(BUILD)/eco/figures_after_fast.txt
-	$(call eco_pass,summary)
-	@cat $(BUILD)/eco/runtime.txt
+$(BUILD)/$(1)/eco.rpt: $(BUILD)/$(1)/figures_after_fast.txt
+	$$(call eco_pass,$(1),summary)
+	@cat $(BUILD)/$(1)/runtime.txt
+endef
 
-eco: $(BUILD)/eco/eco.rpt
+$(eval $(call eco_round,eco,$(BUILD)/detail_route/$(DESIGN).odb,$(BUILD)/detail_route/detail_route.rpt))
+# Round n repairs round n-1's final database
+ECO_PREVIOUS := first $(ECO_DIRS)
+$(foreach round,$(wordlist 2,$(words $(ECO_DIRS)),1 2 3 4),$(eval $(call eco_round,$(word $(round),$(ECO_DIRS)),$\
+  $(BUILD)/$(word $(round),$(ECO_PREVIOUS))/$(DESIGN).odb,$(BUILD)/$(word $(round),$(ECO_PREVIOUS))/counts_route.txt,$\
+  $(BUILD)/$(word $(round),$(ECO_PREVIOUS))/eco.rpt)))
+
+eco: $(foreach dir,$(ECO_DIRS),$(BUILD)/$(dir)/eco.rpt)
 
 # Fill, final database, DEF, netlist and GDS, and the clock report on the extracted layout
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
-	@flow/stamp.sh $@ $< flow/final.tcl scripts/write_gds.py $(FLOW_COMMON)
+$(BUILD)/final/inputs.sha256: $(BUILD)/$(ECO_LAST)/$(DESIGN).odb $(BUILD)/$(ECO_LAST)/eco.rpt FORCE
+	@flow/stamp.sh $@ $< flow/final.tcl scripts/write_gds.py $(FLOW_COMMON) -- ECO_LAST=$(ECO_LAST)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,final)

@@ -3,8 +3,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] helpers.tcl]
 
-set out_dir $build_dir/eco
+# ECO round: ECO_DIR names the round's folder in the build folder, ECO_SOURCE the routed database
+# that it repairs and ECO_SOURCE_REPORT the file whose "violations N" line gives that database's
+# router violations. The first round repairs the detailed route; each later round repairs the
+# round before it, whose extraction then times the nets that the earlier round changed.
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "eco"}]
+set out_dir $build_dir/$eco_dir
 file mkdir $out_dir
+set source_odb [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$build_dir/detail_route/$design_name.odb"}]
+set source_report [expr {[info exists ::env(ECO_SOURCE_REPORT)] ? $::env(ECO_SOURCE_REPORT) : \
+  "$build_dir/detail_route/detail_route.rpt"}]
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
 if {$pass ni {report preswap apply slow extract fast route swap summary}} {
   puts "eco: ERROR set ECO_PASS to report, preswap, apply, slow, extract, fast, route, swap or summary"
@@ -16,8 +24,14 @@ proc fail {message} {
   exit 1
 }
 
+# Margins of the SS repair, which times each net that it changes by its placement estimate. In
+# r38 the changed nets' route read 71.6 ps of setup worse than that estimate (-97.2 against
+# -25.6 ps) and left 60 slew pins at SS where the estimate left 21; the same pins read 4% more
+# slew at FF than at SS (389.5 against 373.9 ps), and the SS pass is the only one that repairs slew.
+set eco_setup_margin_ps 20
+set eco_slew_margin_percent 10
+
 # Database that each pass reads
-set source_odb $build_dir/detail_route/$design_name.odb
 set swapped_odb $out_dir/swapped.odb
 set pass_odb(slow) $out_dir/repair_slow.odb
 set pass_odb(fast) $out_dir/repair_fast.odb
@@ -99,6 +113,21 @@ proc fanout_violations {} {
     }
   }
   return no_limit
+}
+
+# Router violations of the database that the round repairs
+proc source_violations {} {
+  global source_report
+  if {![file exists $source_report]} {
+    fail "no route report $source_report"
+  }
+  set handle [open $source_report]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^violations\s+(\d+)$} $text -> violations]} {
+    fail "no violation count in $source_report"
+  }
+  return $violations
 }
 
 proc read_net_list {file_name} {
@@ -258,7 +287,8 @@ proc report_repaired {corner} {
 # the same on r37's SS pass (r37). So no pass that writes a database extracts: each repair pass
 # reads the parasitics that a session of their own extracted from its input database.
 proc repair_pass {odb_in corner odb_out spef_in} {
-  global design_name out_dir setup_margin_ps hold_margin_ps signal_layers clock_layers route_congestion_iterations
+  global design_name out_dir eco_setup_margin_ps eco_slew_margin_percent hold_margin_ps signal_layers clock_layers \
+    route_congestion_iterations
 
   set unrouted_allowed [expr {$corner eq "fast" ? [read_net_list $out_dir/nets_slow.txt] : {}}]
   set unrouted [read_corner $odb_in $corner $corner $unrouted_allowed $spef_in]
@@ -281,10 +311,11 @@ proc repair_pass {odb_in corner odb_out spef_in} {
   # GRT-0703 in r36's trials, so the global router stays out of the repairs.
   est::set_parasitics_src placement
 
-  # Repair slew, capacitance and fanout, then setup, at SS
+  # Repair slew, capacitance and fanout, then setup, at SS, with the margins of settings.tcl for
+  # the changed nets' estimates
   if {$corner eq "slow"} {
-    repair_design -max_utilization 88
-    repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 88 -repair_tns 20
+    repair_design -max_utilization 88 -slew_margin $eco_slew_margin_percent
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization 88 -repair_tns 20
   }
 
   # Repair hold with the flow's margin. The scan_en case is lifted, so that the shift paths get
@@ -378,16 +409,7 @@ proc route_changed_nets {} {
 
   # Where no pass left a net without wires, the detailed route stands as it is
   if {$unrouted == 0} {
-    set report_file $out_dir/../detail_route/detail_route.rpt
-    if {![file exists $report_file]} {
-      fail "no detailed route report"
-    }
-    set handle [open $report_file]
-    set text [read $handle]
-    close $handle
-    if {![regexp -line {^violations\s+(\d+)$} $text -> violations]} {
-      fail "no violation count in the detailed route report"
-    }
+    set violations [source_violations]
     write_db $routed_odb
     set handle [open $out_dir/counts_route.txt w]
     puts $handle "nets [dict size $rerouted]\nmode kept\nretried 0\nattempts 0\nviolations $violations"
@@ -613,7 +635,7 @@ proc read_figures {file_name keys} {
 }
 
 proc write_summary {} {
-  global out_dir
+  global out_dir eco_dir source_odb
   set timing_keys {wns tns hold slew capacitance fanout unrouted}
   foreach state {before after} {
     foreach corner {slow fast} {
@@ -628,18 +650,10 @@ proc write_summary {} {
   set preswap [read_figures $out_dir/counts_swap_before.txt {swapped}]
   set swapped [read_figures $out_dir/figures_swapped_before_slow.txt $timing_keys]
   set swap [read_figures $out_dir/counts_swap_routed.txt {swapped}]
-  if {![file exists $out_dir/../detail_route/detail_route.rpt]} {
-    fail "no detailed route report"
-  }
-  set handle [open $out_dir/../detail_route/detail_route.rpt]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^violations\s+(\d+)$} $text -> violations_before]} {
-    fail "no violation count in the detailed route report"
-  }
+  set violations_before [source_violations]
 
   set lines {}
-  lappend lines "ECO after detailed route"
+  lappend lines "ECO after detailed route, $eco_dir, repairing [file tail [file dirname $source_odb]]/[file tail $source_odb]"
   lappend lines ""
   lappend lines [format "%-40s %12s %12s" "" before after]
   foreach {corner label} {slow SS fast FF} {

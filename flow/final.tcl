@@ -7,7 +7,12 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 set_thread_count $threads
 
-read_db $build_dir/eco/$design_name.odb
+# The last ECO round's database, from the Makefile
+if {![info exists ::env(ECO_LAST)] || $::env(ECO_LAST) eq ""} {
+  puts "final: ERROR set ECO_LAST to the last ECO round's folder"
+  exit 1
+}
+read_db $build_dir/$::env(ECO_LAST)/$design_name.odb
 set block [ord::get_db_block]
 
 # Fill the empty sites and put the fill on its domain's rail

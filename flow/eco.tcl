@@ -194,18 +194,31 @@ proc net_pins {block} {
   return $pins
 }
 
+# A master of the same cell in another threshold voltage. The kit's three flavours of a cell
+# differ only in their threshold-voltage marker layers: outline, pins and metal are the same,
+# so such a swap keeps the cell's wires valid (r38's 1,312 swaps before its route and 503 after
+# it left no router violation, and sign-off judged no DRC fault).
+proc vt_only_swap {old_name new_name} {
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  return [expr {$old_name ne $new_name && [regexp $pattern $old_name] && [regexp $pattern $new_name]
+    && [regsub $pattern $old_name {}] eq [regsub $pattern $new_name {}]}]
+}
+
 # Legalize the repair and unroute every net whose pins changed or moved
 proc place_and_unroute {block cells_before pins_before corner} {
   global legalize_displacement out_dir
 
-  # Lock every cell that repair left alone, so that the legalizer moves only new and resized cells
+  # Lock every cell that repair left alone or only swapped to another threshold voltage, so
+  # that the legalizer moves only new and resized cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
       continue
     }
-    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    set old_master [lindex [dict get $cells_before $name] 0]
+    set new_master [[$inst getMaster] getName]
+    if {$old_master eq $new_master || [vt_only_swap $old_master $new_master]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -217,10 +230,13 @@ proc place_and_unroute {block cells_before pins_before corner} {
   check_placement -verbose -report_file_name $out_dir/check_placement_$corner.rpt
   connect_supplies $block
 
-  # Unroute every net whose pins changed or moved
+  # Unroute every net whose pins changed or moved. A cell swapped only to another threshold
+  # voltage in its place keeps its nets' wires: in r38, the SS pass's 293 resized cells were
+  # unrouted with their nets, and each such net was then timed by its estimate.
   set moved {}
   set added 0
   set resized 0
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -228,7 +244,12 @@ proc place_and_unroute {block cells_before pins_before corner} {
       incr added
       dict set moved $name 1
     } elseif {$now ne [dict get $cells_before $name]} {
-      if {[lindex $now 0] ne [lindex [dict get $cells_before $name] 0]} {
+      set before [dict get $cells_before $name]
+      if {[vt_only_swap [lindex $before 0] [lindex $now 0]] && [lrange $now 1 2] eq [lrange $before 1 2]} {
+        incr swapped
+        continue
+      }
+      if {[lindex $now 0] ne [lindex $before 0]} {
         incr resized
       }
       dict set moved $name 1
@@ -260,8 +281,8 @@ proc place_and_unroute {block cells_before pins_before corner} {
   set handle [open $out_dir/nets_$corner.txt w]
   puts $handle [join [lsort [dict keys $changed]] "\n"]
   close $handle
-  puts "eco: $corner repair added $added cells, removed $removed, resized $resized; [dict size $changed] nets changed, $destroyed wires destroyed"
-  return [list added $added removed $removed resized $resized nets [dict size $changed]]
+  puts "eco: $corner repair added $added cells, removed $removed, resized $resized, swapped $swapped to another threshold voltage in place; [dict size $changed] nets changed, $destroyed wires destroyed"
+  return [list added $added removed $removed resized $resized swapped $swapped nets [dict size $changed]]
 }
 
 # The resizer's own figures at the end of a pass: extracted parasitics on the untouched nets and
@@ -643,7 +664,7 @@ proc write_summary {} {
     }
   }
   foreach corner {slow fast} {
-    set counts($corner) [read_figures $out_dir/counts_$corner.txt {added removed resized nets ripped}]
+    set counts($corner) [read_figures $out_dir/counts_$corner.txt {added removed resized swapped nets ripped}]
   }
   set route [read_figures $out_dir/counts_route.txt {nets mode retried attempts violations}]
   set routed [read_figures $out_dir/figures_routed_slow.txt $timing_keys]
@@ -676,6 +697,7 @@ proc write_summary {} {
     lappend lines [format "%-40s %12d" "cells added, $label" [dict get $counts($corner) added]]
     lappend lines [format "%-40s %12d" "cells removed, $label" [dict get $counts($corner) removed]]
     lappend lines [format "%-40s %12d" "cells resized, $label" [dict get $counts($corner) resized]]
+    lappend lines [format "%-40s %12d" "cells swapped (Vt) in place, $label" [dict get $counts($corner) swapped]]
     lappend lines [format "%-40s %12d" "nets changed, $label" [dict get $counts($corner) nets]]
     lappend lines [format "%-40s %12d" "nets ripped by the global route, $label" [dict get $counts($corner) ripped]]
   }

@@ -30,6 +30,10 @@ proc fail {message} {
 # slew at FF than at SS (389.5 against 373.9 ps), and the SS pass is the only one that repairs slew.
 set eco_setup_margin_ps 20
 set eco_slew_margin_percent 10
+# Signal wire resistance (kohm per um) and capacitance (fF per um) of the changed nets' estimate,
+# from r40's extraction; see repair_pass
+set eco_wire_resistance 4.30e-2
+set eco_wire_capacitance 1.978e-1
 
 # Database that each pass reads
 set swapped_odb $out_dir/swapped.odb
@@ -308,8 +312,8 @@ proc report_repaired {corner} {
 # the same on r37's SS pass (r37). So no pass that writes a database extracts: each repair pass
 # reads the parasitics that a session of their own extracted from its input database.
 proc repair_pass {odb_in corner odb_out spef_in} {
-  global design_name out_dir eco_setup_margin_ps eco_slew_margin_percent hold_margin_ps signal_layers clock_layers \
-    route_congestion_iterations
+  global design_name out_dir eco_setup_margin_ps eco_slew_margin_percent eco_wire_resistance eco_wire_capacitance \
+    hold_margin_ps signal_layers clock_layers route_congestion_iterations
 
   set unrouted_allowed [expr {$corner eq "fast" ? [read_net_list $out_dir/nets_slow.txt] : {}}]
   set unrouted [read_corner $odb_in $corner $corner $unrouted_allowed $spef_in]
@@ -331,6 +335,13 @@ proc repair_pass {odb_in corner odb_out spef_in} {
   # stopped on them with signal 11, RSZ-0074 (a guide that reaches only some pins of a net) and
   # GRT-0703 in r36's trials, so the global router stays out of the repairs.
   est::set_parasitics_src placement
+
+  # Estimate the changed nets with this design's extracted wire resistance and capacitance per
+  # micron of routed wire, vias included, in place of the kit's correlation figures (32.3 ohm
+  # and 0.173 fF). Read from r40's extraction at SS: 44.19 Mohm and 203.4 pF over 1,027,900 um.
+  # Every net of r40's database estimated with the kit's figures read -18.4 ps of setup at SS,
+  # and with these -78.5 ps, against -94.9 ps by the extraction (r42).
+  set_wire_rc -signal -resistance $eco_wire_resistance -capacitance $eco_wire_capacitance
 
   # Repair slew, capacitance and fanout, then setup, at SS, with the margins of settings.tcl for
   # the changed nets' estimates

@@ -301,7 +301,13 @@ Runs are named by their record in ``runs/``.
        extracted: -112.5 ps, the repair after detailed route not routed);
        r35 (that repair routed, the whole database again from its guides:
        -135.7 ps at SS, hold +7.0 ps at FF, slew at SS 905 to 160 pins); r34
-       (r29's tree: -29.8 ps after global route). Open.
+       (r29's tree: -29.8 ps after global route); r38 and r40 (the ECO on the
+       route, two rounds: -96.8 and -94.9 ps routed against -25.6 and +1.1 ps
+       by the resizer's estimate); r42 (cause of that gap: the kit's signal
+       wire RC, 32.3 ohm and 0.173 fF per um, against 43.0 and 0.198 in this
+       design's extraction; estimated with the extraction's figures, r40's
+       database reads -78.5 ps against -94.9 extracted, and the ECO now uses
+       them, not yet routed). Open.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),
@@ -320,7 +326,9 @@ Runs are named by their record in ``runs/``.
        9.9 ps, PD_AON 70.5 ps at SS, over); r39 (cause: the routed net of
        ``clkbuf_5_8_0_clk_regs`` runs about 108 um to a leaf 45 um away; the
        clock nets' Steiner trees at alpha 1.0 took PD_AON's skew from 58.6
-       to 54.6 ps at global route, not routed). Open until a routed tree
+       to 54.6 ps at global route, not routed); r41 (threshold-voltage swaps
+       of 57 tree buffers on r38's route: 59.2 ps at SS, met, but 53.0 at TT
+       and 51.2 at FF, over; not in the flow). Open until a routed tree
        meets the budget.
    * - R4
      - With the SRAMs clocked 91 to 180 ps ahead of their registers, r15's

@@ -338,7 +338,7 @@ proc repair_pass {odb_in corner odb_out spef_in} {
 
   # Estimate the changed nets with this design's extracted wire resistance and capacitance per
   # micron of routed wire, vias included, in place of the kit's correlation figures (32.3 ohm
-  # and 0.173 fF). Read from r40's extraction at SS: 44.19 Mohm and 203.4 pF over 1,027,900 um.
+  # and 0.173 fF). Read from r40's extraction at SS: 44.19 Mohm and 203.4 pF over 1,027,399 um.
   # Every net of r40's database estimated with the kit's figures read -18.4 ps of setup at SS,
   # and with these -78.5 ps, against -94.9 ps by the extraction (r42).
   set_wire_rc -signal -resistance $eco_wire_resistance -capacitance $eco_wire_capacitance

@@ -502,6 +502,36 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
      -
      -
+   * - ``r40_eco_second_round.rst``, r38 with a second ECO round
+     - 25
+     - a second ECO round on r38's final database, with a 20 ps setup and 10% slew margin and threshold-voltage swaps kept in place (612 nets routed again, no violation after iteration 6 of the second attempt): slew pins at SS 60 to 14, at FF 63 to 31, setup at SS -96.8 to -94.9 ps
+     - -94.9 (the ECO's extraction at SS); +1.1 by the resizer's estimate before the route
+     - -33.7 (-34.1 before)
+     - +8.6 (FF), +28.8 (SS)
+     -
+     - 0 (router)
+     -
+     -
+   * - ``r41_clock_vt_swap.rst``, probe on r38
+     - 25
+     - threshold-voltage swaps of 57 clock-tree buffers against the PD_AON skew budget: 59.2 ps at SS (met), 53.0 at TT and 51.2 at FF (over); not in the flow
+     - -96.8 (unchanged)
+     -
+     - +27.1 (SS), +8.8 (FF)
+     -
+     -
+     -
+     -
+   * - ``r42_estimate_wire_rc.rst``, probes on r40
+     - 25
+     - the ECO's estimate against the extraction: the kit's signal wire RC (32.3 ohm, 0.173 fF per um) reads -18.4 ps where the extraction reads -94.9; this design's extracted mean (43.0 ohm, 0.198 fF) reads -78.5 ps and is now the ECO's estimate, not yet routed
+     - -18.4, -78.5 and -94.9 (kit, extraction mean, extraction)
+     - -0.2, -18.9 and -33.7
+     - +28.4 to +28.9 (SS)
+     -
+     -
+     -
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

@@ -307,7 +307,9 @@ Runs are named by their record in ``runs/``.
        wire RC, 32.3 ohm and 0.173 fF per um, against 43.0 and 0.198 in this
        design's extraction; estimated with the extraction's figures, r40's
        database reads -78.5 ps against -94.9 extracted, and the ECO now uses
-       them, not yet routed). Open.
+       them); r43 (a third round with them: -16.0 ps by the estimate, -16.8 ps
+       and TNS -0.44 ns after its route, by the ECO's extraction; not yet
+       signed off). Open.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),

@@ -524,12 +524,22 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
    * - ``r42_estimate_wire_rc.rst``, probes on r40
      - 25
-     - the ECO's estimate against the extraction: the kit's signal wire RC (32.3 ohm, 0.173 fF per um) reads -18.4 ps where the extraction reads -94.9; this design's extracted mean (43.0 ohm, 0.198 fF) reads -78.5 ps and is now the ECO's estimate, not yet routed
+     - the ECO's estimate against the extraction: the kit's signal wire RC (32.3 ohm, 0.173 fF per um) reads -18.4 ps where the extraction reads -94.9; this design's extracted mean (43.0 ohm, 0.198 fF) reads -78.5 ps and is now the ECO's estimate, routed in r43
      - -18.4, -78.5 and -94.9 (kit, extraction mean, extraction)
      - -0.2, -18.9 and -33.7
      - +28.4 to +28.9 (SS)
      -
      -
+     -
+     -
+   * - ``r43_eco_third_round.rst``, r40 with a third ECO round
+     - 25
+     - a third ECO round on r40's database with the estimate's wire RC from the extraction (280 nets routed again, no violation after iteration 6, one session): the estimate and the route agree within 0.8 ps; slew pins at SS 14 to 2; not yet signed off
+     - -16.8 after the route (ECO's extraction at SS); -16.0 by the resizer's estimate
+     - -0.44 after the route
+     - +28.6 (SS)
+     -
+     - 0 (router)
      -
      -
 

@@ -56,7 +56,8 @@ Change
 
 The ECO's repair passes now estimate the changed nets with 43.0 ohm and
 0.198 fF per um (commit 08f34cb), with the 20 ps setup margin of r40 still on
-top. This change has not been routed: no ECO round has run with it. The stages
+top. r43 routed a third ECO round with it (-16.0 ps by its estimate, -16.8 ps
+after its route). The stages
 before the route (placement, the tree's repair and hold repair) still estimate
 with the kit's figures; r34 read -29.8 ps after global route, and r37s -83.9 ps
 on that database's route.
@@ -64,6 +65,5 @@ on that database's route.
 What was not run
 ----------------
 
-* A route with the new estimate, and the same change in placement and the
-  tree's repairs.
+* The same change in placement and the tree's repairs.
 * A fit by layer or by net length: the figure is one mean over the die.

@@ -22,8 +22,10 @@ in every mode at every corner (+8.6 ps at FF), and capacitance at every corner
 (`runs/r40_eco_second_round.rst`, figures in `runs/signoff.csv`). Of the project's scripts, the
 clock report fails on PD_AON's skew (71.5 ps at SS against 60) and every other one passes. Every
 open item stands in `signoff/pending`. These figures come from the flow at commit cea24bd; commit
-08f34cb then changed the ECO's estimate of the nets it changes (`runs/r42_estimate_wire_rc.rst`), and no
-sign-off run has read a database made with that change.
+08f34cb then changed the ECO's estimate of the nets it changes (`runs/r42_estimate_wire_rc.rst`). A
+third ECO round with that estimate, r43, routed to no violation with setup at SS at -16.8 ps (TNS
+-0.06 ns after its swaps) by the ECO's own extraction, hold at FF +9.4 ps, and slew at 2 pins at SS
+and 23 at FF (`runs/r43_eco_third_round.rst`); no sign-off run has read its database yet.
 
 ## Targets and results
 
@@ -115,8 +117,9 @@ Open items; each sign-off miss also stands in `signoff/pending`:
   before it (-97.2 against -25.6 ps, -93.5 against +1.1 ps). r42 found the cause in the estimate: the
   kit's signal wire RC (32.3 ohm and 0.173 fF per um) against this design's extracted 43.0 ohm and
   0.198 fF. Estimated with the kit's figures, r40's database reads -18.4 ps; with the extraction's,
-  -78.5 ps; extracted, -94.9 ps. The ECO now estimates with the extraction's figures; no round with
-  them has been signed off. The worst path runs from `u_lane0/lookup_upper_copy[0]_reg` to the
+  -78.5 ps; extracted, -94.9 ps. The ECO now estimates with the extraction's figures: a third round on
+  r40's database with them (r43) read -16.0 ps by its estimate and -16.8 ps after its route, not yet
+  signed off. The worst path runs from `u_lane0/lookup_upper_copy[0]_reg` to the
   sequence table through `u_lane0/_50558_`, an INVx13 whose net spans 74 um to 43 loads, with 38 ps
   of clock skew against it. The stages before the route still estimate with the kit's figures: setup
   read 54 ps worse on r34's route than after its global route and repair (-29.8 ps).

@@ -534,10 +534,10 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
    * - ``r43_eco_third_round.rst``, r40 with a third ECO round
      - 25
-     - a third ECO round on r40's database with the estimate's wire RC from the extraction (280 nets routed again, no violation after iteration 6, one session): the estimate and the route agree within 0.8 ps; slew pins at SS 14 to 2; not yet signed off
-     - -16.8 after the route (ECO's extraction at SS); -16.0 by the resizer's estimate
-     - -0.44 after the route
-     - +28.6 (SS)
+     - a third ECO round on r40's database with the estimate's wire RC from the extraction (280 nets routed again, no violation after iteration 6, one session): the estimate and the route agree within 0.8 ps; r43s, whole sign-off: SIGNOFF OPEN, 26 pass, slack and electrical open (slew pins 2, 2 and 23 at SS, TT and FF)
+     - -16.8 (r43s, 17 endpoints); -16.0 by the resizer's estimate
+     - -0.06 (r43s)
+     - +9.4 (FF, r43s)
      -
      - 0 (router)
      -

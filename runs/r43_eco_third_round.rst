@@ -100,13 +100,61 @@ From ``build/eco3/eco.rpt``; each corner extracted in a session of its own:
 Setup at SS still misses by 16.8 ps, and slew at FF by 23 pins, which the SS
 pass's 10% margin does not reach; TT was not timed.
 
+Final stage and sign-off (r43s)
+-------------------------------
+
+In the next session, ``make ECO_ROUNDS=3`` with ``-o`` on the three rounds'
+databases, ``counts_route.txt`` and ``eco.rpt`` wrote the final database
+(63 s). ``signoff run signoff/book_engine.toml --record`` then ran from the
+repository's root on it (4,636 s), beside the clock report, the bump-source
+check, the project's scripts, the views and their readbacks, each with the
+Makefile's command (``/var/cache`` script, not committed).
+
+It ended SIGNOFF OPEN: 26 checks pass, and slack and electrical are open.
+
+.. code-block:: text
+
+   figure (r43s)                    SS          TT          FF
+   setup, func (ps)                 -16.8       +110.4      +161.2
+   endpoints that miss              17 of 23,166, -58.3 ps in all
+   hold, every mode (ps)            +28.6       +17.0       +9.4
+   slew pins over 320 ps            2           2           23
+   capacitance pins over            0           0           0
+   power (mW, workload, TT)                     47.96
+   IR drop VDD, VDD_L1, VSS         1.56%, 0.43%, 1.13% (limit 2.4%)
+   DRC                              0 judged, 86,039 markers in 18 stock rules
+   routing                          0 violations, 0 opens, 1,028,255 um
+
+The worst setup path is the one that the ECO's own extraction named, from
+``u_lane1/u_lane_ingress.decode_upper_copy[0]_reg`` to
+``decide_register[30]_reg``, and every figure above equals the ECO's to the
+last digit. The two SS and TT slew pins are ``clone13486/A`` and
+``clone13411/A``, on the net of ``wire13477`` (27 loads), which this round's SS
+pass changed and estimated under its 288 ps margin; it routed to 327.4 ps at
+SS and 347.5 ps at FF. Of the 23 FF pins, 18 are on the scan enable's net of
+``load_slew8927`` (72 loads, up to 334.2 ps), which no ECO pass had changed
+and the FF pass did not repair (read by a probe of the ECO's extraction).
+
+The project's scripts on the final database:
+
+.. code-block:: text
+
+   clock report      PD_AON skew 71.1 / 61.2 / 56.5 ps at SS / TT / FF against
+                     60 / 50 / 40 (over), across the boundary 70.8 / 58.1 / 50.7;
+                     lane 1 49.6 / 38.0 / 31.9 met; SRAM lead spread 11.4 ps met
+   cell report       105,326 placed cells (+1.3%), SLVT 6.3%: pass
+   reset check       pass
+   isolation sim     50,534 lane-1 cells unknown, 241 clamps: pass
+   power sequence    pass
+   scan shift        8 chains, 10,987 flops: pass
+   bump sources      equal to signoff/power_sources.toml
+   views             SS, TT and FF each in a session of its own, IR report and
+                     four readbacks: every step exited 0; IR report VDD 1.87%,
+                     VDD_L1 0.89%, VSS 1.94% at 1.25 times the workload
+
 What was not run
 ----------------
 
-* The whole sign-off run on r43's database, the final stage, the clock report,
-  the project's scripts and the views: none ran in this session. The
-  figures above are the ECO's own extraction, which matched sign-off's slack
-  figures at SS and FF in r37, r38 and r40.
 * ``make`` with its default ``ECO_ROUNDS`` = 2 runs both rounds with the
   extraction's wire RC; r43's database comes from two rounds on the kit's
   figures and a third on the extraction's, so a clean run would not repeat it.

@@ -24,12 +24,16 @@ proc fail {message} {
   exit 1
 }
 
-# Margins of the SS repair, which times each net that it changes by its placement estimate. In
+# Margins of the repairs, which time each net that they change by its placement estimate. In
 # r38 the changed nets' route read 71.6 ps of setup worse than that estimate (-97.2 against
-# -25.6 ps) and left 60 slew pins at SS where the estimate left 21; the same pins read 4% more
-# slew at FF than at SS (389.5 against 373.9 ps), and the SS pass is the only one that repairs slew.
+# -25.6 ps) and left 60 slew pins at SS where the estimate left 21. With the extracted wire RC
+# below (r43), setup after the route read within 0.8 ps of the estimate, but the net of
+# wire13477 (27 loads), which the SS pass had estimated under 288 ps of slew, routed to 327.4 ps
+# at SS and 347.5 ps at FF, so the slew margin is 15%. Both passes repair slew: in r43 the FF pass
+# repaired only hold, and 23 pins stayed over the limit at FF, 19 of them on nets that no ECO pass
+# had changed (18 on the scan enable's net of load_slew8927, 72 loads, up to 334.2 ps).
 set eco_setup_margin_ps 20
-set eco_slew_margin_percent 10
+set eco_slew_margin_percent 15
 # Signal wire resistance (kohm per um) and capacitance (fF per um) of the changed nets' estimate,
 # from r40's extraction; see repair_pass
 set eco_wire_resistance 4.30e-2
@@ -343,10 +347,14 @@ proc repair_pass {odb_in corner odb_out spef_in} {
   # and with these -78.5 ps, against -94.9 ps by the extraction (r42).
   set_wire_rc -signal -resistance $eco_wire_resistance -capacitance $eco_wire_capacitance
 
-  # Repair slew, capacitance and fanout, then setup, at SS, with the margins of settings.tcl for
-  # the changed nets' estimates
+  # Repair slew, capacitance and fanout at each corner, and setup at SS, with the margins above
+  # for the changed nets' estimates. The SDC holds scan_en at 0 and repair_design skips a
+  # constant net, so the case is lifted for it, as in placement: r44's first FF pass left all 18
+  # pins of the scan enable's net of load_slew8927 over the limit with the case held.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -max_utilization 88 -slew_margin $eco_slew_margin_percent
+  set_case_analysis 0 [get_ports scan_en]
   if {$corner eq "slow"} {
-    repair_design -max_utilization 88 -slew_margin $eco_slew_margin_percent
     repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization 88 -repair_tns 20
   }
 

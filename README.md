@@ -73,7 +73,7 @@ open and does not fail CI, as sign-off treats a pending miss. Other targets:
 | `make model` | both Murphi models of the resync protocol (outside CI) |
 | `make cts` | clock tree with the lane-1 gate and each SRAM placed on the tree by timing, setup repair at SS, hold repair at SS and FF, and the clock report at SS, TT and FF, which fails where a figure is over the clock budget |
 | `make global_route` | global route (failing on any overflow) and its repair with buffers, clones and sizing, the changed nets routed again incrementally |
-| `make eco` | detailed route (`ROUTE_END_ITER` stops it after that iteration) and the ECO on the routed database in `ECO_ROUNDS` rounds (2; the second repairs the first's database in `build/eco2/`), each corner in a session of its own with its own extraction: threshold-voltage swaps at SS, repair at SS with a 20 ps setup and 10% slew margin and then at FF (the changed nets timed by their estimates; a cell swapped only to another threshold voltage keeps its wires), a global route, the detailed route (`ECO_ROUTE=changed`, the default, routes only the changed nets; `full` every net again; one detailed route a session, and where the router stops with DRT-1231 on a net that still had wires, a new session destroys that net's wires and routes again, up to `ECO_ROUTE_ATTEMPTS` = 4 sessions), swaps again, with `eco.rpt` in each round's folder |
+| `make eco` | detailed route (`ROUTE_END_ITER` stops it after that iteration) and the ECO on the routed database in `ECO_ROUNDS` rounds (2; the second repairs the first's database in `build/eco2/`), each corner in a session of its own with its own extraction: threshold-voltage swaps at SS, repair of slew with a 15% margin (the scan-enable case lifted) and of setup with a 20 ps margin at SS, then of slew and hold at FF (the changed nets timed by their estimates with this design's extracted wire RC; a cell swapped only to another threshold voltage keeps its wires), a global route, the detailed route (`ECO_ROUTE=changed`, the default, routes only the changed nets; `full` every net again; one detailed route a session, and where the router stops with DRT-1231 on a net that still had wires, a new session destroys that net's wires and routes again, up to `ECO_ROUTE_ATTEMPTS` = 4 sessions), swaps again, with `eco.rpt` in each round's folder |
 | `make final` | everything to the ECO, then fill, and the final database, DEF, netlist and GDS |
 | `make views` | GDS, netlist, UPF, abstract LEF, a Liberty model and SPEF for each corner (one session a corner), the SDC of each mode and the IR report of each rail, in `build/views/`, each read back once |
 | `make signoff` | everything to GDS, then the views, the clock report on the final database, the bump-source check, `signoff run signoff/book_engine.toml` and the project's scripts (cell count and Vt share, four-state reset check, isolation simulation, power sequence simulation, scan shift simulation); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` with the run's figures |

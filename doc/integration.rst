@@ -10,10 +10,15 @@ north of the block, on the rail ``VDD_L1`` that the chip switches, and ``VSS``
 is shared. Port and register formats are in the interface description, and the
 behaviour behind them in the specification.
 
-Figures below come from runs that have not finished routing. Run r15 was routed
-for one iteration only (147,587 router violations left) and signed off whole on
-that layout, and run r18 has reached global route. Every figure names its run,
-and each one must be renewed on the signing run.
+The design is not signed off. Figures below come from run r43, which is run
+r34's detailed route after three ECO rounds, and from r43s, the whole sign-off
+run on r43's final database. Figures of the database and of the project's
+scripts name r43, and sign-off's own figures name r43s. Run r43s ended SIGNOFF
+OPEN with 26 checks passing, while its slack and electrical checks are open
+(see Open points). Routing is finished with no router violation and no open
+net. In r43s, DRC found no violation in the rules it judges and LVS is clean. A
+figure that r43 did not renew still names its earlier run. Every figure must be
+renewed on the signing run.
 
 
 Outline and pins
@@ -22,7 +27,8 @@ Outline and pins
 The die is 156.60 um wide and 235.44 um tall, with the core inset by 2.16 um.
 ``PD_LANE1`` spans x = 6.48 to 150.12 um and y = 113.27 to 233.28 um, and the
 region boundary seen by the pin placer is at y = 113.40 um. Coordinates are
-from the block's lower-left corner.
+from the block's lower-left corner. Run r43's final database contains 105,326
+placed cells besides the ten SRAMs.
 
 Pins are placed by the flow within the spans below (``place_ports`` in the flow
 helpers), at least two tracks apart and 2 um from each corner. West and east
@@ -75,12 +81,13 @@ M6 into the west edge and the egress and recovery wiring into the east edge.
 Clocks
 ======
 
-``clk`` enters at the centre of the south edge and drives the always-on
-registers directly and lane 1 through one always-on clock gate. ``pclk`` drives
-only the APB bridge. The trees are built inside the block, with the SRAMs
-clocked early from the register tree. The figures are on run r15's routed and
-extracted database (``scripts/clock_report.tcl``), which comes from an
-unfinished route:
+``clk`` enters at the centre of the south edge. It drives the always-on
+registers, and lane 1 through one always-on clock gate. Each lane also gates
+three groups of its own registers, so the ``clk`` tree contains seven clock
+gates. ``pclk`` drives only the APB bridge. The trees are built inside the
+block, with the SRAMs clocked early from the register tree. The figures are
+from the clock report (``scripts/clock_report.tcl``) on run r43's final
+extracted database:
 
 .. list-table::
    :header-rows: 1
@@ -93,34 +100,81 @@ unfinished route:
      - Skew (ps)
    * - SS
      - ``clk``
-     - 10,662
-     - 454.9 / 509.9 / 590.2
-     - 135.3
+     - 10,897
+     - 470.8 / 492.5 / 541.9
+     - 71.1
    * - SS
      - ``pclk``
      - 90
-     - 190.5 / 198.9 / 214.1
-     - 23.6
+     - 186.0 / 188.5 / 190.7
+     - 4.8
+   * - TT
+     - ``clk``
+     - 10,897
+     - 337.0 / 355.2 / 398.1
+     - 61.2
+   * - TT
+     - ``pclk``
+     - 90
+     - 128.7 / 130.6 / 132.5
+     - 3.8
    * - FF
      - ``clk``
-     - 10,662
-     - 254.0 / 292.7 / 349.5
-     - 95.5
+     - 10,897
+     - 262.0 / 279.3 / 318.5
+     - 56.5
    * - FF
      - ``pclk``
      - 90
-     - 112.6 / 118.4 / 130.7
-     - 18.1
+     - 97.5 / 99.6 / 101.3
+     - 3.8
 
-Sign-off's clock check on the same database gives the mean arrival at the
-registers on port paths, which the port budgets count from: 479.2 ps at SS,
-348.1 ps at TT and 275.2 ps at FF for ``clk``, and 186.9, 138.1 and 111.4 ps for
-``pclk``. No register on a port path lies more than 48.2 ps from that mean at any
-corner. A typical-corner tree report was not run.
+Each SRAM clock pin leads the mean register arrival of its tree by 97.2 to
+108.7 ps at SS, 72.2 to 79.6 ps at TT and 57.8 to 65.3 ps at FF, which meets the
+specification's Clock budget (under Clocks and resets) at every corner.
 
-Run r18 (current RTL, after hold repair, placement parasitics) has a ``clk``
-skew of 176.9 ps at SS and 120.9 ps at FF, with lane-1 registers at a mean of
-594.6 ps against 521.4 ps for the always-on ones at SS.
+That budget also holds the ``clk`` register skew within each domain and between
+the domains to 60 ps at SS, 50 ps at TT and 40 ps at FF. Lane 1 meets it. The
+skew of ``PD_AON`` is over the budget at every corner, and so is the skew across
+the boundary. Both stand open. The clock report gives, for run r43:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 22 26
+
+   * - Corner
+     - Budget (ps)
+     - Lane 1 (ps)
+     - ``PD_AON`` (ps)
+     - Lane 1 against ``PD_AON`` (ps)
+     - Mean arrival, lane 1 less ``PD_AON`` (ps)
+   * - SS
+     - 60.0
+     - 49.6
+     - 71.1
+     - 70.8
+     - -5.7
+   * - TT
+     - 50.0
+     - 38.0
+     - 61.2
+     - 58.1
+     - -3.2
+   * - FF
+     - 40.0
+     - 31.9
+     - 56.5
+     - 50.7
+     - -0.9
+
+On average, lane 1's registers are clocked a few picoseconds ahead of the
+always-on ones.
+
+Sign-off's clock check (r43s) gives the mean arrival at the registers on port
+paths, which the port budgets count from: 462.7 ps at SS, 333.8 ps at TT and
+262.5 ps at FF for ``clk``, and 177.3, 122.8 and 93.7 ps for ``pclk``. No
+register on a port path lies more than 35.5 ps from that mean at any corner,
+against the 62.5 ps that the check allows on ``clk`` in the functional modes.
 
 
 Port budgets

@@ -240,7 +240,9 @@ Resets
 ``rst_n`` and ``presetn`` are active low and each resets the whole block. Hold
 either of them low for at least 40 ns, which is 4 ``pclk`` cycles and 32 ``clk``
 cycles. Both clocks must run during the reset, since every flop has a
-synchronous reset behind the synchronizers.
+synchronous reset behind the synchronizers. The reset check on run r43's final
+netlist held each reset low for 40 ns from an unknown start and then watched 800
+``clk`` cycles without an error.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +312,8 @@ To power lane 1 up:
    event code 3 on reaching ON. ``POWER_STATUS`` then reads state 3.
 
 A change of a ``pwr_`` input reaches the power state 3 ``clk`` cycles later.
-The figures below are from the power sequence simulation of run r25 on r15's
-final netlist, with lane 1 busy at the off request and lane 0 in traffic
-throughout:
+The figures below are from the power sequence simulation on run r43's final
+netlist, with lane 1 busy at the off request and lane 0 in traffic throughout:
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ throughout:
 
    * - Interval
      - From the specification
-     - Run r25
+     - Run r43
    * - Off request to ``pwr_lane1_off_ack``, clean drain
      - at least 28 cycles
      - 55 cycles (68.75 ns)
@@ -371,9 +372,11 @@ isolation is closed, from the second cycle of ISOLATE to the start of SWEEP.
      - 0
 
 The lane-1 inputs are ignored while lane 1 is off, and you can hold them at 0.
-The isolation simulation of run r25 forced every lane-1 cell output unknown,
-clock and repair buffers in the region included, and saw no always-on output
-unknown.
+The isolation simulation on run r43's final netlist forced the outputs of all
+50,534 lane-1 cells unknown, the 2,425 cells of the region outside the
+``u_lane1`` hierarchy included. Lane 0 ran its workload with no always-on output
+unknown. Its structural check found 241 clamps and no fault, so no always-on
+cell reads a lane-1 net ahead of its clamp.
 
 Loss of the rail
 ----------------
@@ -391,7 +394,8 @@ netlist, with lane 1 busy. The clamps closed 3.5 cycles after rail good fell.
 With the rail dropped 4 cycles after rail good the run passed, with one lane-1
 event lost. With 3 cycles or none, lane 1's unknowns reached the lane-1 ports
 and were latched in the egress registers. The fifth cycle covers the
-synchronizer's phase.
+synchronizer's phase. The power sequence simulation of run r43 ran only the
+normal sequence above and did not repeat this case.
 
 
 Supplies and bumps
@@ -431,36 +435,50 @@ the region boundary, while ``VSS`` is one net across it.
 The specification's IR limit is 3% of the supply at 1.25 times the peak
 workload (both lanes at full update rate), which is 2.4% at the workload
 itself, on each supply net. Sign-off fed the block from ideal sources at its
-feed points, so the whole limit was spent inside the block. The drop in the
-package, the bumps and the top's own grid adds to the block's, and the top must
-keep its part within what is left:
+feed points, and the IR report feeds it at the same points, so the whole limit
+was spent inside the block. The
+drop in the package, the bumps and the top's own grid adds to the block's, and
+the top must keep its part within what is left. The drop at the workload is
+sign-off's IR check (r43s), and the drop at 1.25 times the workload is the IR
+report of the hand-off views (r43):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 22 22 22 22
 
    * - Net
-     - Block, run r15 sign-off
+     - Block at the workload, r43s
      - Left for the top, at the workload
-     - Left for the top, at 1.25 times peak
+     - Block at 1.25 times, r43
+     - Left for the top, at 1.25 times
    * - ``VDD``
-     - 1.83% (12.8 mV)
-     - 0.57%
-     - 0.71%
+     - 1.56% (10.9 mV)
+     - 0.84%
+     - 1.88% (13.1 mV)
+     - 1.12%
    * - ``VSS``
-     - 1.07% (7.48 mV)
-     - 1.33%
-     - 1.66%
+     - 1.13% (7.93 mV)
+     - 1.27%
+     - 1.94% (13.6 mV)
+     - 1.06%
    * - ``VDD_L1``
-     - 0.53% (3.71 mV)
-     - 1.87%
-     - 2.34%
+     - 0.43% (3.03 mV)
+     - 1.97%
+     - 0.89% (6.25 mV)
+     - 2.11%
 
-``VDD`` has the least margin. Its worst cell, a clock buffer at (4.00, 227.07)
-in the west side strip, sits far from the ``VDD`` lattice, which covers only the
-south stripe. These drops rest on 48.0 mW at TT on the workload (sign-off's power
-check, run r15), of which 35.0 mW are the SRAMs counted at 3.5 mW each from a
-typical-only view, so they are estimates.
+At the workload ``VDD`` has the least margin, and at 1.25 times ``VSS`` has. The
+worst ``VDD`` cell in both analyses lies at about (4.2, 228.2) in the west side
+strip, far from the ``VDD`` lattice, which covers only the south stripe. The
+worst ``VSS`` pin of the IR report is at (152.15, 10.80) in the south stripe. The
+same report gives 2.84% on ``VDD`` and 1.96% on ``VDD_L1`` for the worst supply
+drop plus ground rise at one instance.
+
+Sign-off's drops rest on 47.96 mW at TT on the workload (its power check, run
+r43s), of which 34.92 mW are the ten SRAMs at about 3.5 mW each. The IR report
+takes the activity of the workload run on the RTL with each SRAM at 3.5 mW,
+which gives 53.77 mW, and scales it to 67.22 mW. The SRAM figures come from a
+typical-only view, so every drop above is an estimate.
 
 
 Scan and test modes
@@ -468,8 +486,9 @@ Scan and test modes
 
 There are eight scan chains, each within one power domain and one clock. Every
 flop is an SDFH, which has only QN, so a bit leaves a chain of n flops inverted
-n times. The lengths are from the scan shift simulation of run r15's final
-netlist:
+n times, so chains 0, 4 and 5 invert. The lengths are from the scan shift
+simulation on run r43's final netlist, which shifted all eight chains without a
+mismatch:
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +501,11 @@ netlist:
    * - 0 to 3
      - ``PD_AON``
      - ``clk``
-     - 1,395, 1,395, 1,395, 1,396
+     - 1,425, 1,426, 1,426, 1,426
    * - 4 to 6
      - ``PD_LANE1``
      - ``clk`` through the lane-1 clock gate
-     - 1,693, 1,694, 1,694
+     - 1,731, 1,731, 1,732
    * - 7
      - ``PD_AON``
      - ``pclk``
@@ -526,7 +545,7 @@ Placing four engines
 ====================
 
 Four engines take 4 x 36,869.9 um2 (0.147 mm2) before the channels between
-them, and about 192 mW at TT on the workload (4 x 48.0 mW, run r15).
+them, and about 192 mW at TT on the workload (4 x 47.96 mW, run r43s).
 
 You can place an engine as N or mirrored about its vertical axis (FN), which
 keeps its SRAMs in N and MY. Do not rotate it by 90 degrees, because its pins

@@ -10,15 +10,18 @@ north of the block, on the rail ``VDD_L1`` that the chip switches, and ``VSS``
 is shared. Port and register formats are in the interface description, and the
 behaviour behind them in the specification.
 
-The design is not signed off. Figures below come from run r43, which is run
-r34's detailed route after three ECO rounds, and from r43s, the whole sign-off
-run on r43's final database. Figures of the database and of the project's
-scripts name r43, and sign-off's own figures name r43s. Run r43s ended SIGNOFF
-OPEN with 26 checks passing, while its slack and electrical checks are open
-(see Open points). Routing is finished with no router violation and no open
-net. In r43s, DRC found no violation in the rules it judges and LVS is clean. A
-figure that r43 did not renew still names its earlier run. Every figure must be
-renewed on the signing run.
+The design is not signed off. Run r43s, the whole sign-off run on the final
+database of run r43 (run r34's detailed route after three ECO rounds), ended
+SIGNOFF OPEN with 26 checks passing, while its slack and electrical checks are
+open (see Open points). Routing is finished with no router violation and no
+open net. In r43s, DRC found no violation in the rules it judges and LVS is
+clean. The DRC deck ran on 77 of the die's 384 windows and does not judge 18
+rules that stock blocks break too (86,039 markers). The kit has no LVS deck, so
+LVS traced the GDS metal and vias to the cell pins and extracted no device.
+
+Figures of the database and of the project's scripts name r43, and sign-off's
+own figures name r43s. A figure that r43 did not renew still names its earlier
+run. Every figure must be renewed on the signing run.
 
 
 Outline and pins
@@ -436,11 +439,10 @@ The specification's IR limit is 3% of the supply at 1.25 times the peak
 workload (both lanes at full update rate), which is 2.4% at the workload
 itself, on each supply net. Sign-off fed the block from ideal sources at its
 feed points, and the IR report feeds it at the same points, so the whole limit
-was spent inside the block. The
-drop in the package, the bumps and the top's own grid adds to the block's, and
-the top must keep its part within what is left. The drop at the workload is
-sign-off's IR check (r43s), and the drop at 1.25 times the workload is the IR
-report of the hand-off views (r43):
+was spent inside the block. The drop in the package, the bumps and the top's
+own grid adds to the block's, and the top must keep its part within what is
+left. The drops at the workload are from sign-off's IR check (r43s), and those
+at 1.25 times the workload from the IR report of the hand-off views (r43):
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +470,11 @@ report of the hand-off views (r43):
      - 2.11%
 
 At the workload ``VDD`` has the least margin, and at 1.25 times ``VSS`` has. The
-worst ``VDD`` cell in both analyses lies at about (4.2, 228.2) in the west side
+worst ``VDD`` cell in both analyses lies at about (4.2, 228.15) in the west side
 strip, far from the ``VDD`` lattice, which covers only the south stripe. The
-worst ``VSS`` pin of the IR report is at (152.15, 10.80) in the south stripe. The
-same report gives 2.84% on ``VDD`` and 1.96% on ``VDD_L1`` for the worst supply
-drop plus ground rise at one instance.
+worst ``VSS`` pin of the IR report is at (152.15, 10.80) in the south stripe.
+The same report gives 2.84% on ``VDD`` and 1.96% on ``VDD_L1`` for the worst
+supply drop plus ground rise at one instance.
 
 Sign-off's drops rest on 47.96 mW at TT on the workload (its power check, run
 r43s), of which 34.92 mW are the ten SRAMs at about 3.5 mW each. The IR report
@@ -486,9 +488,9 @@ Scan and test modes
 
 There are eight scan chains, each within one power domain and one clock. Every
 flop is an SDFH, which has only QN, so a bit leaves a chain of n flops inverted
-n times, so chains 0, 4 and 5 invert. The lengths are from the scan shift
-simulation on run r43's final netlist, which shifted all eight chains without a
-mismatch:
+n times. Chains 0, 4 and 5 have odd lengths and invert. The lengths are from the
+scan shift simulation on run r43's final netlist, which shifted all eight chains
+without a mismatch:
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +623,19 @@ read from the RTL:
 Open points
 ===========
 
+* Setup misses at SS by 16.8 ps in r43s, at 17 of 23,166 endpoints (58.3 ps in
+  all) in both functional modes. The worst path runs inside lane 1, from
+  ``u_lane1/u_lane_ingress.decode_upper_copy[0]_reg`` to
+  ``decide_register[30]_reg``, and touches no port. Setup is met at TT
+  (+110.4 ps) and FF (+161.2 ps), and hold is met in every mode at every corner
+  (+28.6, +17.0 and +9.4 ps at SS, TT and FF).
+* Slew is over its 320 ps limit at 2 pins at SS, 2 at TT and 23 at FF in r43s.
+  The worst is ``clone13486/A`` (327.4, 333.1 and 347.5 ps), and 18 of the FF
+  pins are on the scan enable's net.
+* The ``clk`` skew of ``PD_AON`` is over the specification's Clock budget at
+  every corner (71.1, 61.2 and 56.5 ps against 60, 50 and 40 ps, run r43), and
+  so is the skew across the boundary (Clocks, above). Sign-off's clock check,
+  which judges the port registers, passes.
 * A reply still owed by the recovery server from before a lane reset can leave
   the server with one surplus request, and one surplus snapshot that the lane
   discards, per lane reset (specification, section Lane reset and the recovery
@@ -628,17 +643,7 @@ Open points
   recovery protocol, which is a port change.
 * The SRAM Liberty is a typical view at every corner. SRAM timing is derated by
   10% and is an estimate, and so are the SRAM power (3.5 mW each), the block's
-  power and the IR drop above. Run r15's worst hold path at SS starts at a
-  queue SRAM's read data.
-* The route has not finished. The clock and IR figures come from run r15's
-  layout after one routing iteration, whose sign-off found setup at -267.4 ps
-  at SS and DRC and LVS misses.
-* On run r15's layout, 12 always-on repair buffers read lane-1 nets ahead of
-  their clamps (``recovery1_req_valid``, ``recovery1_snap_ready``, nine
-  ``recovery1_req_data`` bits and one lane-1 scan output), so their inputs
-  float while ``VDD_L1`` is off. The
-  clamps still hold the ports at 0 in simulation. The isolation simulation
-  reports these as structural faults and fails until the flow keeps such
-  buffers inside the region or behind the clamp.
+  power and the IR drop above. In r43s none of the worst setup and hold paths
+  at any corner starts or ends at an SRAM.
 * A loss of ``VDD_L1`` with less than 5 cycles' warning on rail good corrupts
   always-on state (above). The chip's controller must give that warning.

@@ -309,7 +309,9 @@ Runs are named by their record in ``runs/``.
        database reads -78.5 ps against -94.9 extracted, and the ECO now uses
        them); r43 (a third round with them: -16.0 ps by the estimate, -16.8 ps
        and TNS -0.44 ns after its route, by the ECO's extraction; r43s,
-       whole sign-off: -16.8 ps, 17 endpoints, TNS -0.06 ns). Open.
+       whole sign-off: -16.8 ps, 17 endpoints, TNS -0.06 ns); r44 (a fourth
+       round: +3.4 ps by the estimate, -18.1 ps after the route, -3.0 ps
+       after two swaps, 9 endpoints in r44s). Open.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),

@@ -19,6 +19,11 @@ clean. The DRC deck ran on 77 of the die's 384 windows and does not judge 18
 rules that stock blocks break too (86,039 markers). The kit has no LVS deck, so
 LVS traced the GDS metal and vias to the cell pins and extracted no device.
 
+A fourth ECO round, r44, took setup at SS from -16.8 to -3.0 ps but left slew
+over the limit at 64 pins at SS and 72 at FF, on two scan-enable nets (sign-off
+run r44s). Its tree, power and IR figures are within 1.6 ps and 0.01 mW of
+r43's. The figures below stay on r43.
+
 Figures of the database and of the project's scripts name r43, and sign-off's
 own figures name r43s. A figure that r43 did not renew still names its earlier
 run. Every figure must be renewed on the signing run.

@@ -542,6 +542,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 0 (router)
      -
      -
+   * - ``r44_eco_fourth_round.rst``, r43 with a fourth ECO round
+     - 25
+     - a fourth ECO round on r43's database with slew repaired at both corners at a 15% margin (383 nets routed again, no violation after iteration 23, one session); r44s, whole sign-off: SIGNOFF OPEN, 26 pass, slack and electrical open (slew pins 64, 64 and 72 at SS, TT and FF, on two scan-enable nets whose new buffers legalization moved out of lane 1)
+     - -3.0 (r44s, 9 endpoints); +3.4 by the resizer's estimate, -18.1 before the swaps after the route
+     - -0.016 (r44s)
+     - +10.0 (FF, r44s)
+     -
+     - 0 (router)
+     -
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

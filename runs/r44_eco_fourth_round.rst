@@ -116,6 +116,13 @@ is the cause of the electrical result below. A repair of such a net needs a
 separate buffer for the always-on loads, so that the lane-1 branch can be
 buffered inside the region. The flow does not do this yet.
 
+The two nets are not alone. A count on r44's database (odb only, a probe)
+found 47 nets in the scan enable's tree with at least 8 lane-1 loads and at
+least one always-on load, such as ``net8869`` (29 lane-1 and 30 always-on
+loads) and ``net8935`` (58 and 1). The tree is built by the placement stage's ``repair_design``, which
+knows no domains. Buffering the scan enable per domain there would leave the
+ECO nothing of this kind to repair.
+
 A probe on the ECO's extraction swapped both buffers to SLVT in place, which
 keeps their wires. The worst SS slew fell only from 371.7 to 355.3 ps, and 53
 pins at SS and 67 at FF stayed over, so the nets are limited by their wires and

@@ -117,9 +117,10 @@ separate buffer for the always-on loads, so that the lane-1 branch can be
 buffered inside the region. The flow does not do this yet.
 
 The two nets are not alone. A count on r44's database (odb only, a probe)
-found 47 nets in the scan enable's tree with at least 8 lane-1 loads and at
-least one always-on load, such as ``net8869`` (29 lane-1 and 30 always-on
-loads) and ``net8935`` (58 and 1). The tree is built by the placement stage's ``repair_design``, which
+found 47 nets with at least 8 lane-1 loads and at least one always-on load.
+44 of them are in the scan enable's tree, such as ``net8869`` (29 lane-1 and
+30 always-on loads) and ``net8935`` (58 and 1), and 3 are the register copies
+``lane_reg_index_copy_0[0]`` to ``[2]``. The scan enable's tree is built by the placement stage's ``repair_design``, which
 knows no domains. Buffering the scan enable per domain there would leave the
 ECO nothing of this kind to repair.
 

@@ -125,7 +125,7 @@ Open items; each sign-off miss also stands in `signoff/pending`:
   strip, so the flow's domain rule made it always-on and legalization moved it to the region's edge,
   where it drives the whole net. A repair of such a net needs its always-on and lane-1 loads split
   first, which the flow does not do. Placement's repair builds the scan enable's tree without regard
-  to the domains, and 47 of its nets on r44's database drive 8 or more lane-1 loads and at least
+  to the domains, and 44 of its nets on r44's database drive 8 or more lane-1 loads and at least
   one always-on load.
 - The ECO routes only the nets that its repairs changed (`ECO_ROUTE=changed`): 1,968 nets in r38 and
   612 in r40, 280 in r43 and 383 in r44, each to no violation. The router stopped with DRT-1231 on pins that no pass had touched

@@ -381,12 +381,14 @@ module resync_control #(parameter int LEVELS = 32) (
           if (active_q && sent_q && snapshot_instrument_q == instrument_q && !drain) begin
             state_q <= WAIT;
           end else begin
-            snap_ready_q <= 1'b1;
+            // The rest of the snapshot is read in any case; back in idle, no header while draining
+            snap_ready_q <= !ended_q || !drain;
             state_q <= ended_q ? IDLE : DISCARD;
           end
         end
         DISCARD: begin
           if (snap_take && snap_last) begin
+            snap_ready_q <= !drain;
             state_q <= IDLE;
           end
         end
@@ -397,7 +399,7 @@ module resync_control #(parameter int LEVELS = 32) (
         end
         DECIDE: begin
           if (stale_reply_q || snapshot_older || drain) begin
-            snap_ready_q <= 1'b1;
+            snap_ready_q <= !ended_q || !drain;
             state_q <= ended_q ? IDLE : DISCARD;
           end else begin
             state_q <= CLEAR_BID;
@@ -493,7 +495,7 @@ module resync_control #(parameter int LEVELS = 32) (
           end
         end
         default: begin
-          snap_ready_q <= 1'b1;
+          snap_ready_q <= !drain;
           state_q <= IDLE;
         end
       endcase

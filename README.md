@@ -39,7 +39,7 @@ commit 1ac4185.
 | DRC and LVS | no class of error beyond a stock block's | none judged (86,318 markers in 18 rules that stock blocks break too), LVS clean (r44s) | `runs/r44_eco_fourth_round.rst` |
 | hold, every corner | not negative in sign-off; the flow repairs to 10 ps | met in every mode: +29.1 ps at SS, +17.4 at TT, +10.0 at FF after the ECO's fourth round (r44s); -13.7 ps at FF without the ECO (r37s) | `runs/r44_eco_fourth_round.rst`, `runs/r37_tree_routed.rst` |
 | clock tree | the budget in the specification's Clock budget | r34's tree routed, with four ECO rounds (r44): lane 1 skew 51.2 ps at SS, SRAM lead spread 11.1 ps and sink slew 64.1 ps met at every corner; PD_AON skew 71.7 ps at SS (71.2 across the boundary) against 60 over, as at TT (61.5 against 50) and FF (56.8 against 40); threshold-voltage swaps of tree buffers met SS only (r41); sign-off's clocks check passes (r44s) | `runs/r44_eco_fourth_round.rst`, `runs/r39_clock_steiner.rst`, `runs/r41_clock_vt_swap.rst` |
-| placed standard cells | about 104,000 (the specification's corrected size), within 10% | 105,535 routed (+1.5%, r44) | `scripts/cell_report.py` on r44 |
+| placed standard cells | about 49,000 (estimate), within 10% | Missed. 105,535 routed (r44) is 2.15 times the estimate, and the miss stands in `signoff/pending`. The specification's Units section gives the cause: the cells lie in each working-array entry's delay-mapped compare and select and in the instrument table held in flops, and `LEVELS` is already 25, its smallest accepted value. The corrected plan there, about 104,000, is met (+1.5%) | `scripts/cell_report.py` on r44 |
 | starting utilization, each domain | 56% | 57.45% lane 1, 58.25% always-on, taps included, in the frozen outline (r22, with the register copies); 58.25% is over the floorplan rule's 2 points and stands in `signoff/pending` | `scripts/check_floorplan.py` on r22 |
 | outline | rectangle, height to width 3:2 | 156.60 x 235.44 um (1.503), 36,869.9 um2, fixed in `flow/settings.tcl` | floorplan report of r10 |
 | SLVT share of cells | at most 32% | 6.4% of the routed cells (r44) | `scripts/cell_report.py` on r44 |

@@ -252,19 +252,10 @@ synchronous reset behind the synchronizers. The reset check on run r43's final
 netlist held each reset low for 40 ns from an unknown start and then watched 800
 ``clk`` cycles without an error.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Logic
-     - In reset
-   * - ``clk`` logic
-     - From the 3rd ``clk`` edge after the port falls to the 3rd after it rises
-   * - ``apb_pready``
-     - Low from the 2nd ``pclk`` edge after the port falls to the 2nd after it
-       rises. Setup phases are seen from the 3rd edge after the rise.
-   * - Ingress and recovery handshakes
-     - Low in reset and during the 256-cycle sweep after release
+The edges at which each port takes its reset value and leaves it are given in
+the interface description, section Resets seen at the ports. The ingress and
+recovery handshakes then stay low until the 256-cycle sweep after release has
+ended.
 
 After release, power control starts in OFF and powers lane 1 up on its own if
 ``pwr_lane1_rail_good`` is high and ``pwr_lane1_off_req`` is low. If the chip
@@ -542,7 +533,8 @@ lane-1 clock gate is open in ``scan_mode``.
      - ``scan_mode`` 1, ``scan_en`` 1
    * - ``scan_capture``
      - both 10 ns
-     - ``scan_mode`` 1, ``scan_en`` 0
+     - ``scan_mode`` 1. ``scan_en`` is free, with a 2.5 ns input budget on
+       both clocks to every SE pin and clock-gate test enable.
 
 Tie ``scan_mode`` and ``scan_en`` to 0 in functional use. The block's timing
 takes them as 0 in the functional modes.
@@ -601,28 +593,6 @@ ones that a top sees most often:
 * A snapshot header and an ingress beat in one cycle are both taken, and the
   beat completes first. A header that comes while the request still waits for
   ``req_ready`` is read to ``snap_last`` and discarded.
-
-The interface description does not list the meetings below. Their outcome is
-read from the RTL:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Meeting
-     - Outcome in the RTL
-   * - Snapshot header in the same cycle as the request handshake
-     - Taken as the reply. The handshake marks the request outstanding at the
-       edge that takes the header, and the header is judged in the next cycle.
-   * - Off request and a fall of rail good seen in the same cycle in ON
-     - The rail loss wins, and lane 1 goes to ISOLATE without a drain.
-   * - Write to a lane register during the sweep after a reset or power-up
-     - Takes effect, since the lane is out of reset during the sweep. The write
-       lands one cycle after the register file issues it, so one issued in the
-       last cycle before a lane reset is lost.
-   * - Read of ``POWER_STATUS`` while the power state changes
-     - Returns the state of the ``clk`` cycle in which the register file takes
-       the read. The order is free.
 
 
 Open points

@@ -24,9 +24,9 @@ budget is the delay before the port, an output budget the delay after it, and
 the block has the rest of the period less 38 ps of setup uncertainty. The
 ingress and egress budgets apply to the handshake signals in both directions.
 Drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF. In ``scan_shift`` and
-``scan_capture`` every port with a budget gets 2.5 ns in and out. The reset
-value holds from the first clock edge with the synchronized reset active until
-the port's logic first acts after release.
+``scan_capture`` every port with a budget gets 2.5 ns in and out. The Reset
+column gives the value in reset, and the edges at which each port takes it and
+leaves it are given under Resets seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,9 @@ the port's logic first acts after release.
      - ``clk``, ``pclk``
      - 2.5 in scan modes
      -
-     - 0 in functional modes, test enable of every clock gate
+     - Test enable of every clock gate. Held at 0 in the functional modes and
+       at 1 in ``scan_shift``. Free in ``scan_capture``, where it is timed to
+       every SE pin and clock-gate test enable.
    * - ``scan_mode``
      - in
      - 1
@@ -469,8 +471,11 @@ these cases:
   cycles while an update in flight completes,
 * for a few cycles between beats while rows are written or queued deltas are
   replayed,
-* while lane 1 drains with no snapshot in flight. A snapshot already in
-  flight is still read to ``snap_last``.
+* while lane 1 drains with no snapshot in flight, from the third cycle of
+  power state DRAIN. The lane registers the drain, so a header can still be
+  taken in the first two cycles. That snapshot is then in flight, and like
+  any snapshot in flight at a drain it is read to ``snap_last`` and
+  discarded.
 
 How each snapshot is judged, and what the server sees after a lane reset, is
 in the specification, section Resync.
@@ -560,6 +565,9 @@ nothing and reads 0. Reserved bits read 0 and ignore writes.
    * -
      - 8
      - ``pwr_lane1_off_ack``
+   * - ``DRAIN_TIMEOUTS``
+     - 31:0
+     - Drains ended by the time limit. The count wraps.
    * - ``DRAIN_LIMIT``
      - 15:0
      - Drain time limit in ``clk`` cycles
@@ -599,7 +607,8 @@ The lane block is the same for both lanes:
      - RW
      - Deltas neither applied nor queued. The gap or mismatch that makes an
        instrument STALE counts here and in ``sequence_gaps`` or
-       ``checksum_mismatches``.
+       ``checksum_mismatches``. The delta that overflows the queue counts only
+       in ``queue_overflows``.
    * - 6
      - ``queue_overflows``
      - RW
@@ -630,18 +639,21 @@ wait for ``pready`` rather than count cycles. A write returns ``prdata`` = 0.
 
 After a reset the bridge sees setup phases from the 3rd ``pclk`` edge after the
 later of the two reset ports rises. An access phase whose setup phase it
-missed completes once with ``pslverr`` = 1, in the 3rd ``pclk`` cycle after the
-rise, and has no effect.
+missed completes once, with ``pready`` and ``pslverr`` high in the cycle that
+ends at the 4th ``pclk`` edge after the rise, and has no effect.
 
 
 Resets seen at the ports
 ========================
 
 ``rst_n`` and ``presetn`` each reset the whole block, and the two behave the
-same. The ``clk`` outputs hold their reset values from the 3rd ``clk`` edge
-after either port falls to the 3rd after it rises. ``apb_pready`` is forced low
-from the 2nd ``pclk`` edge after the fall to the 2nd after the rise. The
-lane-1 power sequence resets lane 1 alone.
+same. ``ingressN_tready``, ``recoveryN_snap_ready`` and
+``recoveryN_req_valid`` are low from the 3rd ``clk`` edge after either port
+falls. The other ``clk`` outputs take their reset values at the 4th edge, so an
+egress beat can still be taken there. The ``clk`` logic acts again from the 4th
+edge after the rise. ``apb_pready`` is forced low from the 2nd ``pclk`` edge
+after the fall to the 2nd after the rise. The lane-1 power sequence resets
+lane 1 alone.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +666,7 @@ lane-1 power sequence resets lane 1 alone.
      - ``tready`` low until the 256-cycle sweep after release has ended. Beats
        accepted before the reset are lost without an event. A beat still
        offered waits.
-     - ``ingress1_tready`` low from the start of the drain, and until the next
+     - ``ingress1_tready`` low from the third cycle of DRAIN until the next
        power-up has reached ON.
    * - Egress
      - ``tvalid`` drops, and an event offered but not yet taken is lost. No
@@ -670,10 +682,10 @@ lane-1 power sequence resets lane 1 alone.
        snapshot (no ``snap_first``) is then read and discarded, and a late
        reply to an old request is judged as described in the specification,
        section Resync.
-     - A request already offered completes its handshake during the drain,
-       and no new one is raised. A snapshot in flight is read to ``snap_last``
-       and discarded. What the time limit cuts is discarded after the next
-       power-up.
+     - A request already offered, or raised in the first cycle of DRAIN,
+       completes its handshake during the drain, and no later one is raised.
+       A snapshot in flight is read to ``snap_last`` and discarded. What the
+       time limit cuts is discarded after the next power-up.
    * - APB
      - ``pready`` low while either half is in reset. An access in progress
        either completed before the reset or completes once after it with
@@ -681,9 +693,10 @@ lane-1 power sequence resets lane 1 alone.
      - Lane-1 registers read 0 while lane 1 is isolated and return to 0 at the
        next power-up.
    * - Power
-     - ``pwr_lane1_off_ack`` high (state OFF). Lane 1 is reset with the block,
-       and its power-up starts on its own after release if rail good is high
-       and no off request is present.
+     - ``pwr_lane1_off_ack`` high (state OFF). Lane 1 is reset with the block.
+       If rail good is high and no off request is seen, power control leaves
+       OFF for RESET at the 4th ``clk`` edge after the later reset port rises,
+       and the power-up runs on its own.
      - ``pwr_lane1_off_ack`` rises when OFF is reached.
 
 
@@ -721,6 +734,9 @@ Where two requests can meet on one address or resource, the outcome is:
      - No request is outstanding yet, so the snapshot is read to
        ``snap_last`` and discarded. ``req_valid`` still holds until
        ``req_ready``, and the reply to that request is judged as usual.
+   * - Snapshot header in the same cycle as the request handshake
+     - Taken as the reply. The handshake makes the request outstanding at the
+       edge that takes the header, and the header is judged in the next cycle.
    * - Snapshot for another instrument while a request is outstanding
      - Read to ``snap_last`` and discarded, with no new request.
    * - A second snapshot for one request
@@ -757,6 +773,8 @@ Where two requests can meet on one address or resource, the outcome is:
    * - Rail good falling in RESET, SWEEP, ON or DRAIN
      - ISOLATE at once, without a drain, then power event code 1 at OFF.
        ``DRAIN_TIMEOUTS`` does not count it.
+   * - Off request and a fall of rail good seen in the same cycle in ON
+     - The rail loss wins, and lane 1 goes to ISOLATE without a drain.
    * - Write to ``DRAIN_LIMIT`` during a drain
      - Applies from the next cycle. A limit at or below the cycles already
        spent in DRAIN ends the drain at once by time-out. The drain lasts at
@@ -772,5 +790,12 @@ Where two requests can meet on one address or resource, the outcome is:
    * - Write to a lane-1 register while lane 1 is in reset or its clock is
        stopped
      - Lost, and completes with ``pslverr`` = 0.
+   * - Write to a lane register during the sweep after a reset or power-up
+     - Takes effect, since the lane is out of reset during the sweep. The lane
+       registers the write for one cycle before it applies it, so a write
+       issued in the last cycle before a lane reset is lost.
    * - Lane-1 register access in the cycles that isolation is applied
      - The order is free. The read returns the register or 0.
+   * - Read of ``POWER_STATUS`` while the power state changes
+     - Returns the state of the ``clk`` cycle in which the register file
+       captures the read. The order is free.

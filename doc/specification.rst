@@ -625,8 +625,9 @@ interface description) is then judged in this order:
    is not counted.
 5. Otherwise the snapshot is written.
 
-The wait in step 4 keeps a beat that was accepted before the header from being
-queued while the snapshot is written (finding P1 under Resync model checking).
+Steps 2 and 3 are judged in the cycle after the header is taken. The wait in
+step 4 keeps a beat that was accepted before the header from being queued
+while the snapshot is written (finding P1 under Resync model checking).
 
 The bid side is built in the working array. One cycle clears it, and each bid
 beat among the first ``LEVELS`` of the side is then applied as an add edit.
@@ -692,7 +693,7 @@ A 257th delta overflows the queue. Status event code 4 carries its sequence,
 ``queue_overflows`` counts it, and the queue is emptied. The delta counts as
 received, so the sequence register takes its sequence. The snapshot of the
 pending request is then read and discarded when it arrives, and a new request
-with minimum = the sequence register is raised when its header is decided. A
+with the current minimum M is raised when its header is decided. A
 request still waiting for ``req_ready`` goes out unchanged, since its data must
 stay stable, and its snapshot is discarded in the same way.
 
@@ -806,7 +807,7 @@ domains. The ``clk`` logic is reset while either synchronized reset is active,
 and ``apb_bridge`` likewise in ``pclk``. A reset of one port alone therefore
 resets the whole block. It clears every register, both books and the APB
 handshake, and sends power control to OFF, and ``rst_n`` alone behaves
-exactly as ``presetn`` alone. The timing at the ports is:
+exactly as ``presetn`` alone. The reset timing is:
 
 .. list-table::
    :header-rows: 1
@@ -815,8 +816,10 @@ exactly as ``presetn`` alone. The timing at the ports is:
    * - Side
      - In reset
    * - ``clk`` logic
-     - From the 3rd ``clk`` edge after the port falls to the 3rd after it
-       rises
+     - The ``clk`` reset register is set at the 3rd ``clk`` edge after the
+       port falls and cleared at the 3rd after it rises. The flops take their
+       reset values at the 4th edge after the fall, and the logic acts again
+       from the 4th edge after the rise.
    * - ``apb_bridge``
      - ``pready`` forced low from the 2nd ``pclk`` edge after the port falls
        to the 2nd after it rises. Setup phases are seen from the 3rd ``pclk``
@@ -826,11 +829,13 @@ Lane 1 is reset a third way, by ``lane1_reset`` from power control, which is
 ORed with the ``clk`` reset.
 
 No port accepts a transfer while the logic behind it is in reset.
-``ingressN_tready``, ``recoveryN_snap_ready`` and ``recoveryN_req_valid`` stay
-low in reset and during the sweep, ``egress_tvalid`` stays low in reset, and
-``apb_pready`` stays low while either half of the bridge is in reset, and is high
-only in an access phase, even before the first reset reaches the bridge. Lane 1's
-handshakes are also held low by its port enable (see Power).
+``ingressN_tready``, ``recoveryN_snap_ready`` and ``recoveryN_req_valid`` are
+low from the edge that sets the ``clk`` reset register until the sweep has
+ended. ``egress_tvalid`` is cleared with the other flops one edge later, so an
+event offered when the reset arrives can still be taken at that edge.
+``apb_pready`` stays low while either half of the bridge is in reset, and is
+high only in an access phase, even before the first reset reaches the bridge.
+Lane 1's handshakes are also held low by its port enable (see Power).
 
 Each lane's handshakes are gated by a port enable that the top builds from a
 register pair of its own, loaded from the two synchronized resets at the same
@@ -852,30 +857,34 @@ both clocks, and it sets the shortest safe length:
   active, because the clock gates open with reset. The update pipeline, the
   event FIFOs, the arbiter and the lane-0 state need one ``clk`` edge. The
   SRAMs are not reset, and the sweep after release rewrites the level store.
-* A pulse of at least 10 ns is sampled low by a ``pclk`` edge. The bridge
-  enters reset at the 2nd ``pclk`` edge after the fall, so its request flop
-  has cleared no later than 20 ns after the port falls.
+* A pulse of at least 10 ns is sampled low by a ``pclk`` edge. The bridge's
+  reset is the second synchronizer stage, active from the 2nd ``pclk`` edge
+  after the fall, so its request register clears at the 3rd, no later than
+  30 ns after the port falls.
 * The ``clk`` side sees that cleared request through its synchronizer within
-  3 ``clk`` cycles, by 23.75 ns. It leaves reset no earlier than 2.5 ns after
-  the port rises, so it comes out of reset seeing the request low and never
-  repeats an access if the pulse is longer than 21.25 ns. At 40 ns the margin
-  is 18.75 ns.
-* The ``clk`` side clears the acknowledge at its first reset edge, within
-  3.75 ns of the fall. The bridge's acknowledge synchronizer flushes it by
-  23.75 ns, and the bridge leaves reset no earlier than 10 ns after the rise,
-  so no access completes from a stale acknowledge. At 40 ns the margin is
-  26 ns.
+  3 ``clk`` cycles, by 33.75 ns. Its first edge out of reset, the 4th after
+  the rise, acts on what the synchronizer held after the 3rd, which comes no
+  earlier than 2.5 ns after the rise. It therefore comes out of reset seeing
+  the request low, and never repeats an access, if the pulse is longer than
+  31.25 ns. At 40 ns the margin is 8.75 ns.
+* The ``clk`` side clears the acknowledge at the 4th ``clk`` edge after the
+  fall, within 5 ns of it. The bridge's acknowledge synchronizer flushes it by
+  25 ns, and the bridge leaves reset no earlier than 10 ns after the rise, so
+  no access completes from a stale acknowledge. At 40 ns the margin is 25 ns.
 
 Lane 1 is cleared by the port reset as well, because the ``clk`` reset also
-opens the lane-1 clock gate. After release, power control starts in OFF and,
-with rail good high and no off request, powers lane 1 up again on its own
-through RESET (16 cycles with the clock running) and the sweep. Lane 1 has no
-clock crossing of its own.
+opens the lane-1 clock gate. After release, power control starts in OFF. If
+rail good is high and no off request is seen, it leaves OFF for RESET at the
+4th ``clk`` edge after the later reset port rises, the first edge at which the
+``clk`` logic acts, and powers lane 1 up on its own through RESET (16 cycles
+with the clock running) and the sweep. Lane 1 has no clock crossing of its
+own.
 
 After a reset an APB access phase whose setup phase the bridge did not see
 (for example a master that kept ``psel`` and ``penable`` high across the
-reset) completes once with ``pready`` and ``pslverr`` high and no register
-access, in the 3rd ``pclk`` cycle after the rise.
+reset) completes once with no register access, with ``pready`` and
+``pslverr`` high in the cycle that ends at the 4th ``pclk`` edge after the
+rise.
 
 Clock budget
 ------------
@@ -1042,9 +1051,9 @@ clamp.
 A change of a ``pwr_`` input reaches the state 3 cycles later. RESET and
 ISOLATE last 16 cycles each and STOP one. Isolation rises one cycle after port
 enable falls at the entry to ISOLATE. DRAIN lasts at least 8 cycles, because
-``lane1_drained`` is ignored in its first 8 cycles to cover a beat that the
-lane can still accept in the cycle after drain rises. A clean power-down
-therefore takes at least 28 cycles from the off request to
+``lane1_drained`` is ignored in its first 8 cycles to cover a beat or header
+that the lane can still accept in the first two cycles of DRAIN (see Drain).
+A clean power-down therefore takes at least 28 cycles from the off request to
 ``pwr_lane1_off_ack``.
 
 A fall of rail good in RESET, SWEEP, ON or DRAIN goes to ISOLATE at once,
@@ -1063,16 +1072,23 @@ Drain
 With ``lane1_drain`` high, lane 1 stops accepting ingress beats, finishes an
 update in flight, completes a request handshake already started and lets its
 event FIFO drain. It raises no new request, and ``snap_ready`` stays low while
-no snapshot is in flight, so no new header is taken. A snapshot in flight is
-read to ``snap_last``, and the rest of its resync is skipped.
+no snapshot is in flight, so no new header is taken. Lane 1 sees
+``lane1_drain`` through a register, one cycle after DRAIN is entered, and
+``ingress1_tready`` and ``recovery1_snap_ready`` are registered as well and
+fall at the start of the third cycle. A beat or a header can therefore still
+be taken in the first two cycles of DRAIN, and a request raised in the first
+cycle goes out. A snapshot in flight, including one whose header was taken in
+those cycles, is read to ``snap_last``, and the rest of its resync is
+skipped.
 ``lane1_drained`` is high when no beat is in c0 to c3, no update or level
 store job runs, resync control is idle (no header handled, no snapshot being
 read, no ``req_valid``) and the event FIFO is empty.
 
 The drain times out after exactly ``DRAIN_LIMIT`` cycles in DRAIN (a limit of
 0 acts as 1) unless it has ended cleanly before, so a limit below 8 always
-times out. A time-out increments ``DRAIN_TIMEOUTS`` and ends in power event
-code 2. The limit exists because ``egress_tready`` can be held low
+times out. When lane 1 reports drained in the cycle that the limit is reached,
+the drain ends cleanly. A time-out increments ``DRAIN_TIMEOUTS`` and ends in
+power event code 2. The limit exists because ``egress_tready`` can be held low
 indefinitely. The default of 1024 cycles (1.28 us) covers an update in flight,
 the rest of a snapshot and the FIFO drain with room to spare. An event or a
 snapshot cut by the time-out is lost. The lane-1 reset in ISOLATE then
@@ -1110,7 +1126,10 @@ Modes
      - ``scan_mode`` 1, ``scan_en`` 1
    * - ``scan_capture``
      - both 10 ns
-     - ``scan_mode`` 1, ``scan_en`` 0
+     - ``scan_mode`` 1. ``scan_en`` is not held. It is timed as an input
+       with 2.5 ns of the period (minimum 0) on ``clk`` and ``pclk`` to every
+       SE pin and clock-gate test enable, so that its moves between the last
+       shift pulse and the capture pulse, and back, are timed.
 
 Uncertainty is 38 ps for setup and 10 ps for hold in every mode, and hold is
 met at the fast corner too. Derates are 5% early and late, and 10% on the

@@ -297,7 +297,20 @@ ci:
 	@echo "== ci: floorplan and scan rules"
 	$(PYTHON) scripts/check_floorplan.py --odb $(BUILD)/scan_stitch/$(DESIGN).odb \
 	  --netlist $(BUILD)/synth/$(DESIGN).v --work $(BUILD)/ci/check_floorplan
-	@echo "4 passed, 0 failed"
+	@echo "== ci: scan enable, timed in scan_capture and split by domain, and the check's own test"
+	$(MAKE) scan_enable_check SCAN_ENABLE_STAGE=scan_stitch
+	@echo "6 passed, 0 failed"
+
+# Scan enable: timed from scan_en to every SE pin in scan_capture, and no net of its tree with loads in
+# both domains; the test shows the check refusing a held scan_en and a lane-1 pin on the always-on net
+SCAN_ENABLE_STAGE ?= final
+.PHONY: scan_enable_check
+scan_enable_check: | $(LIB_COPIES)
+	@mkdir -p $(BUILD)/scan_enable_check
+	DB=$(BUILD)/$(SCAN_ENABLE_STAGE)/$(DESIGN).odb $(OPENROAD) -no_init -no_splash -exit scripts/scan_enable_check.tcl \
+	  2>&1 | tee $(BUILD)/scan_enable_check/$(SCAN_ENABLE_STAGE).log
+	DB=$(BUILD)/$(SCAN_ENABLE_STAGE)/$(DESIGN).odb $(OPENROAD) -no_init -no_splash -exit scripts/scan_enable_check_test.tcl \
+	  2>&1 | tee $(BUILD)/scan_enable_check/$(SCAN_ENABLE_STAGE)_test.log
 
 # Protocol models
 ifneq ($(wildcard model/murphi.mk),)
@@ -371,6 +384,7 @@ signoff: final
 	run isolation_simulation $(PYTHON) scripts/isolation_sim.py $(BUILD)/final/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def --work $(BUILD)/signoff_scripts/isolation_sim; \
 	run power_sequence_simulation $(PYTHON) scripts/power_sequence_sim.py $(BUILD)/final/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def --work $(BUILD)/signoff_scripts/power_sequence_sim; \
 	run scan_shift_simulation $(PYTHON) scripts/scan_shift_sim.py $(BUILD)/final/$(DESIGN).v --work $(BUILD)/signoff_scripts/scan_shift_sim; \
+	run scan_enable_check $(MAKE) --no-print-directory scan_enable_check SCAN_ENABLE_STAGE=final; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

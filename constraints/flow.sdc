@@ -21,4 +21,10 @@ set_output_delay {*}[at_mean_arrival clk] 0 [get_ports -filter "direction == out
 set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports -filter "direction == input" $scan_pclk_ports]
 set_output_delay {*}[at_mean_arrival pclk] 0 [get_ports -filter "direction == output" $scan_pclk_ports]
 
+# Time scan_en at no outside delay on both clocks, for the steps that lift its case: placement's repair
+# buffers its tree and hold repair sees its paths to every SE pin and clock-gate test enable, which the
+# scan_capture mode times against a quarter of the tester period.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival pclk] 0 -add_delay [get_ports scan_en]
+
 source [file join $here crossings.sdc]

@@ -5,9 +5,10 @@ set clk_period 10000
 set pclk_period 10000
 source [file join $here clocks.sdc]
 
-# Hold test mode with the functional D paths selected, as the tester does for the capture pulse.
+# Hold test mode. scan_en is left free, so that its moves between the last shift pulse and the capture
+# pulse and back are timed to every SE pin and clock-gate test enable (scan_ports.sdc gives its budget);
+# the functional D paths and the shift paths are then both timed at the tester period.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source [file join $here scan_ports.sdc]
 source [file join $here crossings.sdc]

@@ -1,8 +1,13 @@
 # Book engine clocks and port loading
 
-# Create the clocks
+# Create the clocks. In the scan modes the tester drives pclk with clk's waveform, so pclk is
+# generated from clk there and the two are timed as one family.
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name pclk -period $pclk_period [get_ports pclk]
+if {[info exists tester_clocks] && $tester_clocks} {
+    create_generated_clock -name pclk -source [get_ports clk] -divide_by 1 [get_ports pclk]
+} else {
+    create_clock -name pclk -period $pclk_period [get_ports pclk]
+}
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

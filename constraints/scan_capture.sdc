@@ -3,6 +3,7 @@
 set here [file dirname [info script]]
 set clk_period 10000
 set pclk_period 10000
+set tester_clocks 1
 source [file join $here clocks.sdc]
 
 # Hold test mode. scan_en is left free, so that its moves between the last shift pulse and the capture

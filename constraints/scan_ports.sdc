@@ -27,8 +27,8 @@ set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$pclk_outside -max 2500 -add_delay [get_ports scan_en]
 set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 
-# Time scan_en on each clock only to that clock's registers. Its budget on the other clock is no
-# crossing, since the tester moves scan_en once between pulses of both clocks, so these paths are cut
-# ahead of the one-period bounds between clk and pclk in crossings.sdc.
+# Time scan_en on each clock only to that clock's registers. The tester moves it once between pulses
+# of both clocks, so its budget on one clock says nothing of the other's registers, and these paths
+# are cut ahead of the one-period bounds between clk and pclk in crossings.sdc.
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]

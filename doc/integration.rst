@@ -529,12 +529,15 @@ lane-1 clock gate is open in ``scan_mode``.
      - as ``func``
      - as ``func``, with lane 1 isolated
    * - ``scan_shift``
-     - both 10 ns
+     - both 10 ns, ``pclk`` with the waveform of ``clk``
      - ``scan_mode`` 1, ``scan_en`` 1
    * - ``scan_capture``
-     - both 10 ns
+     - as ``scan_shift``
      - ``scan_mode`` 1. ``scan_en`` is free, with a 2.5 ns input budget on
        both clocks to every SE pin and clock-gate test enable.
+
+Your tester must drive ``clk`` and ``pclk`` with one waveform in the scan
+modes, since the block's scan timing takes them as one clock family there.
 
 Tie ``scan_mode`` and ``scan_en`` to 0 in functional use. The block's timing
 takes them as 0 in the functional modes.

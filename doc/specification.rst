@@ -1122,14 +1122,19 @@ Modes
      - as ``func``, and ``lane1_output_enable`` 0, so every lane-1 path ends
        at a clamp
    * - ``scan_shift``
-     - both 10 ns
+     - both 10 ns, ``pclk`` generated from ``clk``
      - ``scan_mode`` 1, ``scan_en`` 1
    * - ``scan_capture``
-     - both 10 ns
+     - as ``scan_shift``
      - ``scan_mode`` 1. ``scan_en`` is not held. It is timed as an input
        with 2.5 ns of the period (minimum 0) on ``clk`` and ``pclk`` to every
        SE pin and clock-gate test enable, so that its moves between the last
        shift pulse and the capture pulse, and back, are timed.
+
+In the scan modes the tester drives ``pclk`` with the waveform of ``clk``, so
+the two are timed as one clock family there. The bounds between them still
+apply, and the paths from the budget of ``scan_en`` on one clock to the
+registers of the other are cut.
 
 Uncertainty is 38 ps for setup and 10 ps for hold in every mode, and hold is
 met at the fast corner too. Derates are 5% early and late, and 10% on the

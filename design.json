@@ -63,6 +63,7 @@
       "+test=reset_sweep",
       "+test=power",
       "+test=power_limit",
+      "+test=drain_snapshot",
       "+test=backpressure",
       "+test=registers",
       "+test=reset_replay"

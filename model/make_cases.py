@@ -8,7 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from book_model import (ADD, ASK, BID, CHANGE, CRC_LEVELS, DELETE, INSTRUMENTS, LEVELS, MASK32,
-                        QUEUE_DEPTH, RESYNC_STATUS, TYPE_TOP, VERIFY, Delta, Lane, Venue, self_test)
+                        QUEUE_DEPTH, RESYNC_STATUS, TYPE_TOP, VERIFY, Book, Delta, Lane, Venue, self_test,
+                        snapshot_beats)
 
 OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -1100,12 +1101,18 @@ def reset_replay():
     return scripts
 
 
+def lane0_traffic(seed, books, updates):
+    """Lane-0 traffic that runs beside a lane-1 power test."""
+    script = LaneScript(0, seed)
+    fill_random(script, range(books))
+    script.sync(range(books))
+    random_traffic(script, list(range(books)), updates)
+    script.end()
+    return script
+
+
 def power():
-    lane0 = LaneScript(0, 600)
-    fill_random(lane0, range(6))
-    lane0.sync(range(6))
-    random_traffic(lane0, list(range(6)), 400)
-    lane0.end()
+    lane0 = lane0_traffic(600, 6, 400)
 
     lane1 = LaneScript(1, 601)
     fill_random(lane1, range(6))
@@ -1153,11 +1160,7 @@ def power():
 
 
 def power_limit():
-    lane0 = LaneScript(0, 700)
-    fill_random(lane0, range(6))
-    lane0.sync(range(6))
-    random_traffic(lane0, list(range(6)), 400)
-    lane0.end()
+    lane0 = lane0_traffic(700, 6, 400)
 
     lane1 = LaneScript(1, 701)
     fill_random(lane1, range(6))
@@ -1188,6 +1191,43 @@ def power_limit():
     lane1.pause(4, reset=True)
     lane1.sync([6, 7])
     random_traffic(lane1, [6, 7], 4)
+    lane1.counters()
+    lane1.end()
+    return [lane0, lane1]
+
+
+def drain_snapshot():
+    lane0 = lane0_traffic(1100, 4, 200)
+
+    lane1 = LaneScript(1, 1101)
+    lane1.section("snapshot in flight at the drain")
+    lane1.venue.start_at(10, 4)
+    lane1.venue.fill(10, 0, 8)
+    assert lane1.update(10, ASK, VERIFY, 0, 0) == "gap"
+    assert lane1.expect_request() == (10, 4)
+    lane1.mark(1)
+    lane1.serve(10, 5, beat_gap=12, process=False)
+
+    # Offer a second reply right behind the first. Lane 1 must leave it waiting until it is powered up again.
+    lane1.snapshot(snapshot_beats(5, 10, Book()), process=False)
+    lane1.pause(1, reset=True)
+
+    lane1.section("discarded snapshot at the drain")
+    lane1.venue.fill(1, 4, 6)
+    lane1.venue.fill(12, 1, 2)
+    lane1.sync([1, 2])
+    random_traffic(lane1, [1, 2], 6)
+    lane1.counters()
+    lane1.mark(2)
+    assert lane1.serve(1, lane1.venue.sequence[1], beat_gap=12) == "unrequested"
+
+    # Space the second reply's beats 400 cycles apart, because reading it in the drain would pass DRAIN_LIMIT
+    assert lane1.serve(12, lane1.venue.sequence[12], beat_gap=400) == "unrequested"
+    lane1.pause(2, reset=True)
+
+    lane1.section("after both drains")
+    lane1.sync([1, 10, 12])
+    random_traffic(lane1, [1, 10, 12], 8)
     lane1.counters()
     lane1.end()
     return [lane0, lane1]
@@ -1260,6 +1300,7 @@ TESTS = {
     "reset_sweep": reset_sweep,
     "power": power,
     "power_limit": power_limit,
+    "drain_snapshot": drain_snapshot,
     "backpressure": backpressure,
     "registers": registers,
     "reset_replay": reset_replay,

@@ -1338,6 +1338,79 @@ module book_engine_tb;
     read_check(ADDR_DRAIN_TIMEOUTS, 32'd1);
   endtask
 
+  // Raise the off request two cycles after the header offered at a lane-1 mark, and check that
+  // snap_ready stays low from the cycle after that snapshot's snap_last until pwr_lane1_off_ack.
+  // The check starts well inside DRAIN, since a header can still be taken in its first cycle.
+  task automatic drain_behind_snapshot(input int number, input string label);
+    longint previous;
+    longint start;
+    longint header_cycle;
+    longint request_cycle;
+    longint headers;
+    int closed;
+    logic offered;
+    wait_marked(1, number);
+    previous = headers_taken[1];
+    start = cycle;
+    while (headers_taken[1] == previous && cycle - start < WAIT_LIMIT) @(negedge clk);
+    if (headers_taken[1] == previous) fatal($sformatf("%s: snapshot header never taken", label));
+    header_cycle = cycle;
+    cycles(2);
+    $display("%s power-down behind the %s", stamp(), label);
+    power_expect.push_back(4'd1);
+    off_req = 1'b1;
+    lane1_exempt = 1'b1;
+    request_cycle = cycle;
+
+    // Wait for snap_last, which must come after the drain has begun
+    while (snap_last_cycle[1] < header_cycle && !off_ack && cycle - header_cycle < WAIT_LIMIT) @(negedge clk);
+    if (snap_last_cycle[1] < header_cycle) fatal($sformatf("%s: snap_last never taken before pwr_lane1_off_ack", label));
+    if (snap_last_cycle[1] < request_cycle + 8)
+      fatal($sformatf("%s: snap_last taken %0d cycles after the off request, too early to test the drain", label,
+                      snap_last_cycle[1] - request_cycle));
+
+    // Check snap_ready with the next header offered, up to OFF
+    headers = headers_taken[1];
+    closed = 0;
+    offered = 1'b0;
+    while (!off_ack && cycle - request_cycle < 8000) begin
+      if (snap_ready[1])
+        fail($sformatf("%s: recovery1_snap_ready high in the drain, cycle %0d after snap_last", label,
+                       cycle - snap_last_cycle[1]));
+      if (snap_valid[1] && snap_first[1]) offered = 1'b1;
+      closed++;
+      @(negedge clk);
+    end
+    if (!off_ack) fatal($sformatf("%s: pwr_lane1_off_ack never rose", label));
+    lane1_closed = 1'b1;
+    if (!offered) fail($sformatf("%s: no second snapshot header offered in the drain", label));
+    if (headers_taken[1] != headers)
+      fail($sformatf("%s: %0d snapshot headers taken in the drain after snap_last", label, headers_taken[1] - headers));
+    $display("%s %s: lane 1 off %0d cycles after the off request, snap_ready checked for %0d cycles after snap_last",
+             stamp(), label, cycle - request_cycle, closed);
+    wait_power_events();
+    read_check(ADDR_DRAIN_TIMEOUTS, 32'd0);
+    check_lane1_off(1'b1);
+  endtask
+
+  task automatic run_drain_snapshot();
+    start_lanes();
+    wait_power_events();
+
+    drain_behind_snapshot(1, "snapshot in flight");
+    power_up("power-up with an empty snapshot offered");
+    wait_paused(1, 1);
+    resume(1);
+
+    drain_behind_snapshot(2, "discarded snapshot");
+    power_up("power-up with a slow snapshot offered");
+    wait_paused(1, 2);
+    resume(1);
+
+    wait_done(1);
+    wait_done(0);
+  endtask
+
   // Let a lane offer its held snapshot and return in its replay pass: 12 cycles after the
   // last bid beat for the bid pass, or after snap_last for the ask pass. With 41 queued
   // deltas each pass reads the queue for 43 cycles, and snap_ready stays low throughout.
@@ -1599,6 +1672,7 @@ module book_engine_tb;
       "reset_sweep": run_reset_sweep();
       "power": run_power();
       "power_limit": run_power_limit();
+      "drain_snapshot": run_drain_snapshot();
       "backpressure": run_backpressure();
       "registers": run_registers();
       "reset_replay": run_reset_replay();

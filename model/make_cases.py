@@ -107,13 +107,13 @@ class LaneScript:
         self.previous_applied = False
         return (data >> 32) & 31, data & MASK32
 
-    def snapshot(self, beats, parallel=False, measure=False, beat_gap=0, process=True):
+    def snapshot(self, beats, parallel=False, measure=False, beat_gap=0, process=True, quiet=QUIET_CYCLES):
         before = len(self.model.events)
         outcome = self.model.snapshot(beats) if process else "drained"
         flags = (SNAP_PARALLEL if parallel else 0) | (SNAP_MEASURE if measure else 0)
         if outcome in ("done", "replayed", "failed"):
             flags |= SNAP_STALL
-        self.record(SNAP, arg=len(beats), user=flags, data=beat_gap << 16 | QUIET_CYCLES)
+        self.record(SNAP, arg=len(beats), user=flags, data=beat_gap << 16 | quiet)
         for data, first, last in beats:
             self.record(SNAPBEAT, user=int(first) | int(last) << 1, data=data)
         for index, (user, data) in enumerate(self.model.events[before:]):
@@ -1225,9 +1225,22 @@ def drain_snapshot():
     assert lane1.serve(12, lane1.venue.sequence[12], beat_gap=400) == "unrequested"
     lane1.pause(2, reset=True)
 
-    lane1.section("after both drains")
-    lane1.sync([1, 10, 12])
-    random_traffic(lane1, [1, 10, 12], 8)
+    # Offer an empty reply 2 cycles after an update starts. The lane judges it once the update has
+    # left, by then in the drain.
+    lane1.section("empty reply judged in the drain")
+    lane1.venue.start_at(5, 8)
+    lane1.sync([3])
+    assert lane1.update(5, BID, VERIFY, 0, 0) == "gap"
+    assert lane1.expect_request() == (5, 8)
+    lane1.mark(3)
+    assert lane1.random_update(3) == "applied"
+    lane1.snapshot(snapshot_beats(9, 5, Book()), process=False, quiet=2)
+    lane1.snapshot(snapshot_beats(9, 5, Book()), process=False)
+    lane1.pause(3, reset=True)
+
+    lane1.section("after the drains")
+    lane1.sync([1, 3, 10, 12])
+    random_traffic(lane1, [1, 3, 10, 12], 8)
     lane1.counters()
     lane1.end()
     return [lane0, lane1]

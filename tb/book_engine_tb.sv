@@ -1339,22 +1339,24 @@ module book_engine_tb;
   endtask
 
   // Raise the off request two cycles after the header offered at a lane-1 mark, and check that
-  // snap_ready stays low from the cycle after that snapshot's snap_last until pwr_lane1_off_ack.
-  // The check starts well inside DRAIN, since a header can still be taken in its first cycle.
-  task automatic drain_behind_snapshot(input int number, input string label);
+  // snap_ready stays low from the cycle after that snapshot's snap_last until pwr_lane1_off_ack,
+  // with the next header offered throughout. A header can still be taken in the first cycle of
+  // DRAIN, so the check starts 5 cycles after the off request at the earliest. With in_flight
+  // set, snap_last must come in the drain.
+  task automatic drain_behind_snapshot(input int number, input string label, input logic in_flight);
     longint previous;
     longint start;
     longint header_cycle;
     longint request_cycle;
-    longint headers;
-    int closed;
+    longint check_from;
+    int checked;
     logic offered;
     wait_marked(1, number);
     previous = headers_taken[1];
     start = cycle;
     while (headers_taken[1] == previous && cycle - start < WAIT_LIMIT) @(negedge clk);
     if (headers_taken[1] == previous) fatal($sformatf("%s: snapshot header never taken", label));
-    header_cycle = cycle;
+    header_cycle = cycle - 1;
     cycles(2);
     $display("%s power-down behind the %s", stamp(), label);
     power_expect.push_back(4'd1);
@@ -1362,32 +1364,35 @@ module book_engine_tb;
     lane1_exempt = 1'b1;
     request_cycle = cycle;
 
-    // Wait for snap_last, which must come after the drain has begun
-    while (snap_last_cycle[1] < header_cycle && !off_ack && cycle - header_cycle < WAIT_LIMIT) @(negedge clk);
+    // Wait for snap_last
+    while (snap_last_cycle[1] < header_cycle && !off_ack && cycle - request_cycle < WAIT_LIMIT) @(negedge clk);
     if (snap_last_cycle[1] < header_cycle) fatal($sformatf("%s: snap_last never taken before pwr_lane1_off_ack", label));
-    if (snap_last_cycle[1] < request_cycle + 8)
+    if (in_flight && snap_last_cycle[1] < request_cycle + 8)
       fatal($sformatf("%s: snap_last taken %0d cycles after the off request, too early to test the drain", label,
                       snap_last_cycle[1] - request_cycle));
+    check_from = snap_last_cycle[1] + 1 > request_cycle + 5 ? snap_last_cycle[1] + 1 : request_cycle + 5;
 
-    // Check snap_ready with the next header offered, up to OFF
-    headers = headers_taken[1];
-    closed = 0;
+    // Check snap_ready up to OFF
+    checked = 0;
     offered = 1'b0;
     while (!off_ack && cycle - request_cycle < 8000) begin
-      if (snap_ready[1])
-        fail($sformatf("%s: recovery1_snap_ready high in the drain, cycle %0d after snap_last", label,
-                       cycle - snap_last_cycle[1]));
-      if (snap_valid[1] && snap_first[1]) offered = 1'b1;
-      closed++;
+      if (cycle >= check_from) begin
+        if (snap_ready[1])
+          fail($sformatf("%s: recovery1_snap_ready high in the drain, cycle %0d after snap_last", label,
+                         cycle - snap_last_cycle[1]));
+        if (snap_valid[1] && snap_first[1]) offered = 1'b1;
+        checked++;
+      end
       @(negedge clk);
     end
     if (!off_ack) fatal($sformatf("%s: pwr_lane1_off_ack never rose", label));
     lane1_closed = 1'b1;
     if (!offered) fail($sformatf("%s: no second snapshot header offered in the drain", label));
-    if (headers_taken[1] != headers)
-      fail($sformatf("%s: %0d snapshot headers taken in the drain after snap_last", label, headers_taken[1] - headers));
-    $display("%s %s: lane 1 off %0d cycles after the off request, snap_ready checked for %0d cycles after snap_last",
-             stamp(), label, cycle - request_cycle, closed);
+    if (headers_taken[1] != previous + 1)
+      fail($sformatf("%s: %0d more snapshot headers taken before pwr_lane1_off_ack", label,
+                     headers_taken[1] - previous - 1));
+    $display("%s %s: lane 1 off %0d cycles after the off request, snap_ready checked for %0d cycles", stamp(),
+             label, cycle - request_cycle, checked);
     wait_power_events();
     read_check(ADDR_DRAIN_TIMEOUTS, 32'd0);
     check_lane1_off(1'b1);
@@ -1397,14 +1402,19 @@ module book_engine_tb;
     start_lanes();
     wait_power_events();
 
-    drain_behind_snapshot(1, "snapshot in flight");
+    drain_behind_snapshot(1, "snapshot in flight", 1'b1);
     power_up("power-up with an empty snapshot offered");
     wait_paused(1, 1);
     resume(1);
 
-    drain_behind_snapshot(2, "discarded snapshot");
+    drain_behind_snapshot(2, "discarded snapshot", 1'b1);
     power_up("power-up with a slow snapshot offered");
     wait_paused(1, 2);
+    resume(1);
+
+    drain_behind_snapshot(3, "empty reply being judged", 1'b0);
+    power_up("power-up with a second empty reply offered");
+    wait_paused(1, 3);
     resume(1);
 
     wait_done(1);

@@ -311,7 +311,7 @@ endif
 VIEW_CORNERS := SS TT FF
 VIEW_DONE := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/.$(corner).done)
 
-$(BUILD)/views/.%.done: $(BUILD)/final/$(DESIGN).odb flow/views.tcl upf/$(DESIGN).upf $(SDC_FILES) $(FLOW_COMMON) | $(LIB_COPIES)
+$(BUILD)/views/.%.done: $(BUILD)/final/$(DESIGN).odb flow/views.tcl flow/power_intent.tcl upf/$(DESIGN).upf $(SDC_FILES) $(FLOW_COMMON) | $(LIB_COPIES)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(BUILD)/views/views_$*.log
 	@touch $@
@@ -341,9 +341,17 @@ $(READBACK)/database.txt: $(BUILD)/final/$(DESIGN).odb flow/views_readback.tcl f
 	@mkdir -p $(@D)
 	READBACK=database $(OPENROAD) -no_init -no_splash -exit flow/views_readback.tcl 2>&1 | tee $(READBACK)/database.log
 
-$(READBACK)/upf.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/views/.SS.done flow/views_readback.tcl flow/settings.tcl
+# The power intent is compared with the final database's PD_LANE1 group and clamps, by the netlist's names
+$(READBACK)/upf.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/views/.SS.done flow/views_readback.tcl flow/power_intent.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	READBACK=upf $(OPENROAD) -no_init -no_splash -exit flow/views_readback.tcl 2>&1 | tee $(READBACK)/upf.log
+
+# Test of that read-back: the generated UPF passes and each damaged copy fails. Any database with the
+# PD_LANE1 group and the stitched clamps will do, from build/scan_stitch on.
+UPF_TEST_DB ?= $(BUILD)/final/$(DESIGN).odb
+.PHONY: upf-test
+upf-test:
+	DB=$(UPF_TEST_DB) $(OPENROAD) -no_init -no_splash -exit scripts/power_intent_test.tcl 2>&1 | tee $(BUILD)/upf_test.log
 
 $(READBACK)/abstract.txt: $(VIEW_DONE) flow/views_readback.tcl flow/settings.tcl
 	@mkdir -p $(@D)

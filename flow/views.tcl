@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] helpers.tcl]
+source [file join [file dirname [info script]] power_intent.tcl]
 
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ni {SS TT FF}} {
@@ -228,19 +229,27 @@ if {$corner eq "SS"} {
   }
   puts "views: copied the constraints of every mode to $sdc_dir"
 
-  # Copy the layout and the power intent. The kit has no GDS for the SRAM, so each
-  # of its instances is an empty cell in the stream.
+  # Write the power intent of the netlist. Synthesis flattens u_lane1 and the flow adds
+  # buffers in the region, so PD_LANE1 is listed cell by cell from the layout's group.
+  if {[catch {write_power_intent $block $out_dir/$design_name.v upf/$design_name.upf $out_dir/$design_name.upf $odb_file} written]} {
+    puts "views: ERROR no power intent for the netlist: $written"
+    exit 1
+  }
+  lassign $written elements clamps enable
+  puts "views: wrote $out_dir/$design_name.upf, $elements instances in $lane1_region and $clamps clamps enabled by $enable"
+
+  # Copy the layout. The kit has no GDS for the SRAM, so each of its instances is an
+  # empty cell in the stream.
   set gds_file $build_dir/final/$design_name.gds
   if {![file exists $gds_file]} {
     puts "views: ERROR no GDS at $gds_file"
     exit 1
   }
   file copy -force $gds_file $out_dir/$design_name.gds
-  file copy -force upf/$design_name.upf $out_dir/$design_name.upf
   set handle [open $out_dir/notes.txt w]
   puts $handle "$design_name.gds is the final layout. $macro_master has no GDS in the kit, so its ten instances are empty cells, to be replaced by the memory's own layout."
-  puts $handle "$design_name.upf is the power intent. VDD_L1 is switched outside the block."
+  puts $handle "$design_name.upf is the power intent of $design_name.v and ${design_name}_pg.v, whose instance and net names it uses as the netlists spell them. VDD_L1 is switched outside the block."
   puts $handle "The constraints in sdc/ call at_mean_arrival, which sign-off's sdc.tcl defines. Source that file before read_sdc."
   close $handle
-  puts "views: copied $gds_file and upf/$design_name.upf to $out_dir"
+  puts "views: copied $gds_file to $out_dir"
 }

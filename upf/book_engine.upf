@@ -1,4 +1,4 @@
-# Book engine power intent
+# Book engine power intent for the RTL
 upf_version 2.1
 
 # Supply ports and nets

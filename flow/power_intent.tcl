@@ -239,14 +239,14 @@ proc upf_options {command} {
 
 # Quote a netlist name for UPF
 proc upf_word {name} {
-  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*(/[A-Za-z0-9_]+)?$} $name]} {
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_]*(/[A-Za-z0-9_]+)?$} $name]} {
     return $name
   }
   return "{$name}"
 }
 
 # Write the power intent of the netlist from the database and the RTL-level intent. The
-# supplies, states and level shifter rule are copied as they are. PD_LANE1 lists every
+# supplies, states and level-shifter rule are copied as they are. PD_LANE1 lists every
 # instance of the layout's PD_LANE1 group, and the isolation strategy names the clamps.
 proc write_power_intent {block netlist_file template_file upf_file odb_file} {
   set netlist [read_netlist $netlist_file]
@@ -363,8 +363,8 @@ proc write_power_intent {block netlist_file template_file upf_file odb_file} {
   return [list [llength $elements] [dict size [dict get $structure clamps]] [dict get $structure enable]]
 }
 
-# Compare a UPF with the database and its netlist. Gives a list of the differences found,
-# empty where the UPF binds to the netlist as the layout has it.
+# Compare a UPF with the database and its netlist. Gives the differences found, none where
+# the UPF binds to the netlist as the layout has it, and the counts compared.
 proc check_power_intent {block netlist_file upf_file} {
   set differences {}
   set netlist [read_netlist $netlist_file]

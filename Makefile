@@ -299,7 +299,9 @@ ci:
 	  --netlist $(BUILD)/synth/$(DESIGN).v --work $(BUILD)/ci/check_floorplan
 	@echo "== ci: scan enable, timed in scan_capture and split by domain, and the check's own test"
 	$(MAKE) scan_enable_check SCAN_ENABLE_STAGE=scan_stitch
-	@echo "6 passed, 0 failed"
+	@echo "== ci: test of the UPF read-back on the stitched database"
+	$(MAKE) upf-test UPF_TEST_DB=$(BUILD)/scan_stitch/$(DESIGN).odb
+	@echo "7 passed, 0 failed"
 
 # Scan enable: timed from scan_en to every SE pin in scan_capture, and no net of its tree with loads in
 # both domains; the test shows the check refusing a held scan_en and a lane-1 pin on the always-on net

@@ -341,6 +341,16 @@ The drain time limit is ``DRAIN_LIMIT`` (1024 cycles after reset). It ends a
 drain that ``egress_tready`` holds up, and the events and snapshot it cuts are
 lost.
 
+Power intent
+------------
+
+The UPF of the hand-off views binds to the delivered flat netlist
+(``book_engine.v``). ``PD_LANE1`` lists each cell of the region by its escaped
+netlist name, such as ``{\u_lane1/counter_q[4][31]_reg }``, the region's repair
+and clock buffers included, and ``PD_AON`` holds the rest. The clamps are named
+as existing isolation cells, so your tools should insert no more. Read it with
+the netlist, not with the RTL, whose own UPF names ``u_lane1``.
+
 What lane 1 shows while it is off
 ---------------------------------
 

@@ -978,9 +978,13 @@ inverse of ``iso_lane1``), so a clamped output is 0. The clamps cover the event
 FIFO outputs, the register read data, ``ingress1_tready``, every
 ``recovery1_`` output, ``drained``, ``sweep_done`` and the lane-1 scan outputs.
 ``pwr_lane1_off_req`` and ``pwr_lane1_rail_good`` are synchronized in
-``PD_AON`` by ``sync_2ff``. The UPF (both supply sets, ``PD_LANE1`` states ON
-and OFF, and an isolation strategy that names the RTL clamps) is a hand-off
-view only.
+``PD_AON`` by ``sync_2ff``. The UPF of the RTL (both supply sets,
+``PD_LANE1`` states ON and OFF, and an isolation strategy that names the RTL
+clamps) names ``u_lane1`` and the clamp instances. The hand-off UPF is written
+with the flat netlist from the final database. It lists every cell of the
+layout's ``PD_LANE1`` group by its netlist name, and names each clamp cell as an
+existing isolation cell with the lane-1 pin that it isolates, with
+``lane1_output_enable`` as isolation signal, sense low. Both are views only.
 
 Power sequence
 --------------

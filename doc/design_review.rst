@@ -11,7 +11,7 @@ interface description. M1 is open and bounded.
 
 Bench runs are named by their ``+test`` argument: ``workload``, ``review``,
 ``resync``, ``reset_traffic``, ``reset_sweep``, ``power``, ``power_limit``,
-``backpressure`` and ``registers``. A quoted name is a section of a run's
+``backpressure``, ``registers`` and ``drain_snapshot``. A quoted name is a section of a run's
 cases. ``make model`` runs the Murphi models ``resync_message`` and
 ``resync_pipeline``.
 
@@ -348,3 +348,50 @@ Runs are named by their record in ``runs/``.
        hold -15.2 ps at FF on a scan path, which the ECO repairs; the ECO's
        hold and sign-off's agree at SS and FF). Open until a routed sign-off
        run shows no negative hold.
+
+Later reviews of the RTL, the constraints and the hand-off views found three
+more faults, each fixed with a test or a check that fails before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5
+     - A second snapshot offered behind the one in flight when lane 1 starts
+       to drain has its header taken inside the drain, since resync control
+       raises ``snap_ready`` for one cycle on each return to idle. Lane 1
+       then reports drained only after the whole snapshot, and with a slow
+       server the drain times out.
+     - serious
+     - Each return to idle loads ``snap_ready`` low while the drain is high,
+       except where the rest of a snapshot in flight is still to be read
+     - ``drain_snapshot`` (three drains: a reply in flight, a discarded
+       snapshot, an empty reply being judged; six errors on the RTL before
+       the fix)
+   * - R6
+     - Every mode held ``scan_en`` by case analysis, so no path from it to
+       an SE pin or a clock-gate test enable was timed in any mode
+     - serious
+     - ``scan_capture`` leaves ``scan_en`` free with 2.5 ns on both clocks,
+       and ``pclk`` has the waveform of ``clk`` in the scan modes. Lane 1
+       gets a scan-enable net of its own at stitching, so that no buffer of
+       the tree drives both domains.
+     - ``scripts/scan_enable_check.tcl`` and its test (every enable pin
+       reached from ``scan_en`` in ``scan_capture``, no net with loads in
+       both domains), sign-off's slack in ``scan_capture``
+   * - R7
+     - The hand-off UPF named ``u_lane1``, its pins and the RTL clamp
+       instances, none of which the flat netlist has, and left out about
+       2,400 repair and tree buffers of the region
+     - serious
+     - The views write the UPF from the final database's ``PD_LANE1`` group
+       and clamps, by the netlist's names, and the read-back compares it with
+       the group both ways
+     - ``make upf-test`` (the generated UPF passes, seven damaged copies
+       fail), the views' read-back
+

@@ -269,13 +269,15 @@ foreach name {scan_tie_low_aon scan_tie_low_lane1} {
   }
 }
 
-# Give lane 1 a scan-enable net of its own, driven by one buffer in PD_LANE1 at the centre of its
-# loads. Placement's repair then buffers the lane-1 and always-on trees apart, since a buffer that drove
-# loads in both domains would be made always-on and legalized out of the region, away from its loads.
+# Give lane 1 a scan-enable net of its own, driven by one buffer in PD_LANE1 at the load nearest the
+# centre of its loads, since the centre itself can fall on an SRAM. Placement's repair then buffers the
+# lane-1 and always-on trees apart, since a buffer that drove loads in both domains would be made
+# always-on and legalized out of the region, away from its loads.
 set db [ord::get_db]
 set lane1_group [$block findGroup $lane1_region]
 set lane1_enable [odb::dbNet_create $block scan_en_lane1]
 set lane1_loads 0
+set lane1_sites {}
 set sum_x 0
 set sum_y 0
 foreach iterm [$scan_enable getITerms] {
@@ -289,16 +291,29 @@ foreach iterm [$scan_enable getITerms] {
   incr sum_x $x
   incr sum_y $y
   incr lane1_loads
+  lappend lane1_sites [list $x $y]
 }
 if {$lane1_loads == 0} {
   puts "scan_stitch: ERROR scan_en reaches no lane-1 pin"
   exit 1
 }
+set centre_x [expr {$sum_x / $lane1_loads}]
+set centre_y [expr {$sum_y / $lane1_loads}]
+set nearest ""
+set nearest_distance 0
+foreach site $lane1_sites {
+  lassign $site x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $site
+    set nearest_distance $distance
+  }
+}
 set enable_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] scan_en_lane1_buffer]
 [$enable_buffer findITerm A] connect $scan_enable
 [$enable_buffer findITerm Y] connect $lane1_enable
 $lane1_group addInst $enable_buffer
-$enable_buffer setLocation [expr {$sum_x / $lane1_loads}] [expr {$sum_y / $lane1_loads}]
+$enable_buffer setLocation {*}$nearest
 $enable_buffer setPlacementStatus PLACED
 set aon_loads [expr {[llength [$scan_enable getITerms]] - 1}]
 puts "scan_stitch: scan_en_lane1_buffer drives $lane1_loads lane-1 pins, scan_en $aon_loads always-on pins and the buffer"

@@ -522,42 +522,70 @@ foreach entry $buffers {
 # Time the choices together, then try each SRAM whose lead lies outside the settle limit on its
 # next best timed options, one SRAM at a time. The rounds time each net with the other buffers
 # elsewhere. In trial r29a four buffers ended on lane 1's register trunk, and their leads fell to
-# 79 to 85 ps.
+# 79 to 85 ps. A move loads the net it joins, so the SRAMs are tried again until every lead is
+# settled or a pass changes nothing: in r45b the queue SRAM's move took lane 1's first level
+# SRAM, already settled on that net, to a lead of 81.6 ps.
 set sram_settle_ps 10
 set sram_settle_options 2
+set sram_settle_passes 3
 proc sram_lead {name tree} {
   global sram_clock_pin
   return [expr {[dict get [tree_means] $tree] - [pin_arrival $name/$sram_clock_pin]}]
 }
-estimate_parasitics -placement
-foreach entry $buffers {
-  lassign $entry inst buffer tree
-  set name [$inst getName]
-  set lead [sram_lead $name $tree]
-  if {abs($lead - $sram_clock_lead_ps) <= $sram_settle_ps} {
-    continue
-  }
-  set best [list $lead {*}[lrange $choice($name) 1 end]]
-  set options {}
-  foreach option $timed($name) {
-    if {[lindex $option 1] ne [lindex $choice($name) 1] || [lindex $option 3] ne [lindex $choice($name) 3]} {
-      lappend options [list [expr {abs([lindex $option 0] - $sram_clock_lead_ps)}] {*}$option]
+
+# Settle each lead once; with a slew limit, refuse an option that takes either net's sinks over it
+proc settle_leads {slew_limit} {
+  global buffers choice timed sram_clock_lead_ps sram_settle_ps sram_settle_options db
+  set moved 0
+  foreach entry $buffers {
+    lassign $entry inst buffer tree
+    set name [$inst getName]
+    set lead [sram_lead $name $tree]
+    if {abs($lead - $sram_clock_lead_ps) <= $sram_settle_ps} {
+      continue
     }
-  }
-  foreach option [lrange [lsort -real -index 0 $options] 0 [expr {$sram_settle_options - 1}]] {
-    lassign $option error timed_lead net distance master_name
-    connect_buffer $buffer $net
-    $buffer swapMaster [$db findMaster $master_name]
+    set best [list $lead {*}[lrange $choice($name) 1 end]]
+    set options {}
+    foreach option $timed($name) {
+      if {[lindex $option 1] ne [lindex $choice($name) 1] || [lindex $option 3] ne [lindex $choice($name) 3]} {
+        lappend options [list [expr {abs([lindex $option 0] - $sram_clock_lead_ps)}] {*}$option]
+      }
+    }
+    foreach option [lrange [lsort -real -index 0 $options] 0 [expr {$sram_settle_options - 1}]] {
+      lassign $option error timed_lead net distance master_name
+      connect_buffer $buffer $net
+      $buffer swapMaster [$db findMaster $master_name]
+      estimate_parasitics -placement
+      set settled [sram_lead $name $tree]
+      set fits 1
+      if {$slew_limit ne ""} {
+        sta::find_delays
+        set fits [expr {max([sink_slew $net], [sink_slew [lindex $choice($name) 1]]) <= $slew_limit}]
+      }
+      puts [format "cts: %s on %s as %s, lead %.1f ps (was %.1f)%s" $name [$net getName] $master_name $settled \
+        [lindex $best 0] [expr {$fits ? "" : ", refused for slew"}]]
+      if {$fits && abs($settled - $sram_clock_lead_ps) < abs([lindex $best 0] - $sram_clock_lead_ps)} {
+        set best [list $settled $net $distance $master_name]
+      }
+    }
+    if {[lindex $best 1] ne [lindex $choice($name) 1] || [lindex $best 3] ne [lindex $choice($name) 3]} {
+      incr moved
+    }
+    set choice($name) $best
+    connect_buffer $buffer [lindex $best 1]
+    $buffer swapMaster [$db findMaster [lindex $best 3]]
     estimate_parasitics -placement
-    set settled [sram_lead $name $tree]
-    puts [format "cts: %s on %s as %s, lead %.1f ps (was %.1f)" $name [$net getName] $master_name $settled [lindex $best 0]]
-    if {abs($settled - $sram_clock_lead_ps) < abs([lindex $best 0] - $sram_clock_lead_ps)} {
-      set best [list $settled $net $distance $master_name]
-    }
   }
-  set choice($name) $best
-  connect_buffer $buffer [lindex $best 1]
-  $buffer swapMaster [$db findMaster [lindex $best 3]]
+  return $moved
+}
+
+estimate_parasitics -placement
+for {set pass 1} {$pass <= $sram_settle_passes} {incr pass} {
+  set moved [settle_leads ""]
+  puts "cts: lead settle pass $pass moved $moved SRAM buffers"
+  if {$moved == 0} {
+    break
+  }
 }
 
 # Legalize the SRAM buffers
@@ -618,6 +646,15 @@ foreach entry $buffers {
   $buffer swapMaster [$db findMaster [lindex $best 3]]
   estimate_parasitics -placement
 }
+
+# Settle the leads once more, since the moves for slew load the nets they join
+set moved [settle_leads $tap_slew_limit_ps]
+puts "cts: lead settle after the slew moves moved $moved SRAM buffers"
+if {$moved > 0} {
+  detailed_placement -max_displacement $legalize_displacement
+  estimate_parasitics -placement
+}
+
 # Remove the delay buffers that the taps left without a load
 set removed 1
 set unloaded 0

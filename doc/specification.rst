@@ -1236,7 +1236,7 @@ whole row pairs.
 
 Later RTL changes need a reason from a report, a review or a failing test.
 The flow holds this outline fixed (``flow/settings.tcl``) and still reports the
-outline that each synthesis would give. Three changes have been made since
+outline that each synthesis would give. Four changes have been made since
 freeze. The first is the lane handshakes' port enable (Clocks and resets), for
 r11's worst placed path. It raised the synthesized always-on area by 62 um2, so
 that the starting utilization in the fixed outline is 56.0% in ``PD_LANE1`` and
@@ -1252,8 +1252,13 @@ lane 0's decode instrument register through 15 buffers into one buffer with
 spent 1.1 ns in the buffer trees of the level SRAMs' write-data select, which
 ``store_active_q`` and its inverse drove with about 250 loads each.
 It adds 161 copies and raises the synthesized flop count from 10,752 to
-10,979 and the cell count from 100,293 to 101,145 (run r21). The floorplan has not yet been run on that netlist, so its
-starting utilization in the fixed outline is not known.
+10,979 and the cell count from 100,293 to 101,145 (run r21). With it the
+starting utilization in the fixed outline is 57.84% in ``PD_LANE1`` and
+58.09% in ``PD_AON`` (run r45). The fourth keeps ``recovery1_snap_ready`` low
+when resync control returns to idle during a drain (Drain), because the bench
+run ``drain_snapshot`` saw a second snapshot's header taken inside the drain.
+It changes a few gates of resync control, and the synthesized cell count is
+99,847 (run r45).
 
 Macro columns
 -------------

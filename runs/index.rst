@@ -552,6 +552,16 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 0 (router)
      -
      -
+   * - ``r45_new_layout.rst``, r45 and r45b from synthesis
+     - 25
+     - a new layout with the drain fix, ``scan_en`` timed in ``scan_capture`` and lane 1's own scan-enable net; r45 (buffer at the centre of its loads) and r45b (at the nearest load, the tree's leads settled again) to global route, no overflow; r45 routed to no violation after iteration 7 (4,004 s), the ECO's first passes only
+     - -0.6 after global route and -130.3 on the route by the ECO's extraction (r45); -15.7 after global route (r45b)
+     - -0.0008 after global route and -65.8 on the route (r45); -0.043 (r45b)
+     - +9.9 after hold repair and -5.6 on the route (FF, r45); +9.7 (FF after hold repair, r45b)
+     - 0
+     - 0 (router, r45)
+     - 99,625 and 99,619 placed
+     -
 
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a

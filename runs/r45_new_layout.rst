@@ -168,11 +168,27 @@ The worst hold at FF is on the input ``ingress0_tdata[44]``. A probe of the
 extraction puts the 125 FF slew pins on five nets that repair buffers drive,
 each with loads in one domain, and none of the 185 nets of the scan enable's
 tree. At SS the pins lie mostly on nets that an INVx1 or an AO21x1 drives over
-a long wire. The ECO's repairs, which r38 to r44 used for the same kinds of
-miss, have not run.
+a long wire.
+
+The passes of the first round up to its route then ran as well (``make -o
+build/detail_route/book_engine.odb THREADS=8 build/eco/repair_fast.odb``):
+
+.. code-block:: text
+
+   pass                 seconds  result
+   apply before               5  the 1,101 swaps
+   slow                     753  874 cells added, 288 resized, 452 swapped; 2,125 nets changed;
+                                 estimate -31.1 ps (TNS -1.41 ns), hold +11.3 ps, 0 slew pins
+   extract fast repaired    200
+   fast                     438  416 cells added; 831 nets changed; estimate hold +10.0 ps, 0 slew pins
+
+The route of the changed nets, the passes after it and the later rounds have
+not run. The estimates time the changed nets with this design's extracted wire
+RC, and r44's route read 21.5 ps worse than its estimate.
 
 Not run
 -------
 
-The ECO, the final stage, the views, the clock report on a routed tree, the
-project's scripts and the whole sign-off have not run on either layout.
+The ECO's route and later passes, the final stage, the views, the clock report
+on a routed tree, the project's scripts and the whole sign-off have not run on
+either layout. r45b was not routed.

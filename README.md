@@ -21,10 +21,11 @@ to no violation in 8 iterations (4,004 s) with the flow at commit d05e1f5, after
 -0.6 ps with no overflow (`runs/r45_new_layout.rst`). On its route the ECO's first passes read setup
 at SS at -130.3 ps (TNS -65.8 ns), and -64.4 ps after the 1,101 threshold-voltage swaps that they
 chose. Hold at FF reads -5.6 ps, and slew is over the limit at 1,000 pins at SS and 125 at FF, the
-latter on five nets outside the scan enable's tree. The current flow puts the lane-1 scan-enable
+latter on five nets outside the scan enable's tree. The ECO's first round has run up to its route,
+with an estimate of -31.1 ps at SS and hold +10.0 ps at FF with no slew pin. The current flow puts the lane-1 scan-enable
 buffer at another start point and settles the tree's SRAM leads in passes. Its run from r45's global
 placement, r45b, reached global route at -15.7 ps, and its tree misses the skew across the domains at
-TT and FF (51.7 ps against 50, 47.0 against 40). The ECO's repairs, the views, the project's scripts
+TT and FF (51.7 ps against 50, 47.0 against 40). The ECO's route, the views, the project's scripts
 and the whole sign-off have not run on either layout. On the current RTL, sign-off's lock, design,
 bench, coverage and mutants checks pass.
 

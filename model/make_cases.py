@@ -1242,6 +1242,31 @@ def drain_snapshot():
     lane1.sync([1, 3, 10, 12])
     random_traffic(lane1, [1, 3, 10, 12], 8)
     lane1.counters()
+
+    # Hold an empty reply at pause 14 and 15. The bench resumes the script so that the header is
+    # taken in the first and then in the second cycle of DRAIN, with a second reply offered behind it.
+    for number, instrument in ((4, 6), (5, 7)):
+        lane1.section("empty reply taken in the drain, %d" % (number - 3))
+        assert lane1.update(instrument, BID, VERIFY, 0, 0) == "gap"
+        lane1.expect_request()
+        lane1.wait(QUIET_CYCLES)
+        lane1.pause(10 + number)
+        reply = lane1.venue.snapshot(instrument, lane1.venue.sequence[instrument])
+        assert len(reply) == 1 and reply[0][1] and reply[0][2]
+        lane1.snapshot(reply, process=False, quiet=0)
+        lane1.snapshot(snapshot_beats(lane1.venue.sequence[instrument], instrument, Book()), process=False)
+        lane1.pause(number, reset=True)
+
+    # The bench raises the off request in the ask pass of the replay
+    fill_random(lane1, [8, 9])
+    cut_replay(lane1, 8, 9, 6)
+    lane1.snapshot(snapshot_beats(lane1.venue.sequence[8], 8, Book()), process=False)
+    lane1.pause(6, reset=True)
+
+    lane1.section("after the last drains")
+    lane1.sync([6, 8])
+    random_traffic(lane1, [6, 8], 6)
+    lane1.counters()
     lane1.end()
     return [lane0, lane1]
 

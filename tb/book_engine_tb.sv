@@ -1349,8 +1349,6 @@ module book_engine_tb;
     longint header_cycle;
     longint request_cycle;
     longint check_from;
-    int checked;
-    logic offered;
     wait_marked(1, number);
     previous = headers_taken[1];
     start = cycle;
@@ -1359,10 +1357,7 @@ module book_engine_tb;
     header_cycle = cycle - 1;
     cycles(2);
     $display("%s power-down behind the %s", stamp(), label);
-    power_expect.push_back(4'd1);
-    off_req = 1'b1;
-    lane1_exempt = 1'b1;
-    request_cycle = cycle;
+    request_lane1_off(request_cycle);
 
     // Wait for snap_last
     while (snap_last_cycle[1] < header_cycle && !off_ack && cycle - request_cycle < WAIT_LIMIT) @(negedge clk);
@@ -1371,8 +1366,22 @@ module book_engine_tb;
       fatal($sformatf("%s: snap_last taken %0d cycles after the off request, too early to test the drain", label,
                       snap_last_cycle[1] - request_cycle));
     check_from = snap_last_cycle[1] + 1 > request_cycle + 5 ? snap_last_cycle[1] + 1 : request_cycle + 5;
+    check_drain_ready(label, request_cycle, check_from, previous + 1);
+  endtask
 
-    // Check snap_ready up to OFF
+  // Raise the lane-1 off request, with power event code 1 due at OFF
+  task automatic request_lane1_off(output longint request_cycle);
+    power_expect.push_back(4'd1);
+    off_req = 1'b1;
+    lane1_exempt = 1'b1;
+    request_cycle = cycle;
+  endtask
+
+  // Check snap_ready from check_from up to OFF, and the count of headers taken by then
+  task automatic check_drain_ready(input string label, input longint request_cycle, input longint check_from,
+                                   input longint headers_expected);
+    int checked;
+    logic offered;
     checked = 0;
     offered = 1'b0;
     while (!off_ack && cycle - request_cycle < 8000) begin
@@ -1388,14 +1397,55 @@ module book_engine_tb;
     if (!off_ack) fatal($sformatf("%s: pwr_lane1_off_ack never rose", label));
     lane1_closed = 1'b1;
     if (!offered) fail($sformatf("%s: no second snapshot header offered in the drain", label));
-    if (headers_taken[1] != previous + 1)
+    if (headers_taken[1] != headers_expected)
       fail($sformatf("%s: %0d more snapshot headers taken before pwr_lane1_off_ack", label,
-                     headers_taken[1] - previous - 1));
+                     headers_taken[1] - headers_expected));
     $display("%s %s: lane 1 off %0d cycles after the off request, snap_ready checked for %0d cycles", stamp(),
              label, cycle - request_cycle, checked);
     wait_power_events();
     read_check(ADDR_DRAIN_TIMEOUTS, 32'd0);
     check_lane1_off(1'b1);
+  endtask
+
+  // Hold an empty reply at pause 10 + number and let the script offer it in cycle drain_cycle of
+  // DRAIN, 2 + drain_cycle cycles after the off request, with a second reply behind it. The lane
+  // still takes the header there, and with it snap_last, so the check starts in the third cycle.
+  task automatic drain_at_empty_reply(input int number, input int drain_cycle);
+    string label;
+    longint previous;
+    longint request_cycle;
+    longint take_cycle;
+    label = $sformatf("empty reply in cycle %0d of DRAIN", drain_cycle);
+    wait_paused(1, 10 + number);
+    previous = headers_taken[1];
+    $display("%s power-down before the %s", stamp(), label);
+    request_lane1_off(request_cycle);
+
+    // Resume on a rising edge, so that the script offers the header at the next falling edge
+    cycles(1 + drain_cycle);
+    @(posedge clk);
+    resume(1);
+    take_cycle = request_cycle + 2 + drain_cycle;
+    while (headers_taken[1] == previous && cycle <= take_cycle + 2) @(negedge clk);
+    if (headers_taken[1] == previous) fatal($sformatf("%s: header not taken", label));
+    if (snap_last_cycle[1] != take_cycle)
+      fail($sformatf("%s: header taken %0d cycles after the off request, expected %0d", label,
+                     snap_last_cycle[1] - request_cycle, take_cycle - request_cycle));
+    else
+      $display("%s %s: header with snap_last taken %0d cycles after the off request", stamp(), label,
+               take_cycle - request_cycle);
+    check_drain_ready(label, request_cycle, request_cycle + 5, previous + 1);
+  endtask
+
+  // Raise the off request 12 cycles after snap_last of the snapshot held at pause 10 + number,
+  // in its ask replay pass, with a second reply offered behind it
+  task automatic drain_in_replay(input int number);
+    longint request_cycle;
+    enter_replay(1, number, 1'b1);
+    $display("%s power-down in the ask replay pass, %0d cycles after snap_last", stamp(),
+             cycle - snap_last_cycle[1]);
+    request_lane1_off(request_cycle);
+    check_drain_ready("replay in its ask pass", request_cycle, request_cycle + 5, headers_taken[1]);
   endtask
 
   task automatic run_drain_snapshot();
@@ -1415,6 +1465,18 @@ module book_engine_tb;
     drain_behind_snapshot(3, "empty reply being judged", 1'b0);
     power_up("power-up with a second empty reply offered");
     wait_paused(1, 3);
+    resume(1);
+
+    for (int drain_cycle = 1; drain_cycle <= 2; drain_cycle++) begin
+      drain_at_empty_reply(3 + drain_cycle, drain_cycle);
+      power_up($sformatf("power-up after the empty reply in cycle %0d of DRAIN", drain_cycle));
+      wait_paused(1, 3 + drain_cycle);
+      resume(1);
+    end
+
+    drain_in_replay(6);
+    power_up("power-up after the replay");
+    wait_paused(1, 6);
     resume(1);
 
     wait_done(1);

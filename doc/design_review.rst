@@ -370,9 +370,10 @@ more faults, each fixed with a test or a check that fails before the fix.
      - serious
      - Each return to idle loads ``snap_ready`` low while the drain is high,
        except where the rest of a snapshot in flight is still to be read
-     - ``drain_snapshot`` (three drains: a reply in flight, a discarded
-       snapshot, an empty reply being judged; six errors on the RTL before
-       the fix)
+     - ``drain_snapshot`` (six drains: a reply in flight, a discarded
+       snapshot, an empty reply being judged, an empty reply taken in the
+       drain's first and in its second cycle, and a replay skipped at the
+       off request; 14 errors on the RTL before the fix)
    * - R6
      - Every mode held ``scan_en`` by case analysis, so no path from it to
        an SE pin or a clock-gate test enable was timed in any mode

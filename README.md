@@ -154,9 +154,9 @@ Open items; each sign-off miss also stands in `signoff/pending`:
   subset. No other power-intent tool or power-aware simulator is on this machine, and the UPF 2.1
   form of `set_isolation -instance` for existing clamp cells has not been checked against one.
 - A header can still be taken in the first two cycles of power state DRAIN, since lane 1 sees the
-  drain through two registers (specification, Drain). `drain_snapshot` covers the returns to idle
-  through RELEASE, through DISCARD's last beat and through DECIDE's discard, but not HEADER's discard,
-  which only a header taken in those two cycles reaches, nor a replay skipped at the off request.
+  drain through two registers (specification, Drain). `drain_snapshot` takes one in each of them and
+  checks that no other follows. It reaches HEADER's discard and a replay skipped at the off request
+  only as the log lines at the ports show, since the testbench does not look inside the design.
 - The ECO routes only the nets that its repairs changed (`ECO_ROUTE=changed`): 1,968 nets in r38 and
   612 in r40, 280 in r43 and 383 in r44, each to no violation. The router stopped with DRT-1231 on pins that no pass had touched
   (twice in r38, once in r40, each time a scan-enable or register pin), and the Makefile's next

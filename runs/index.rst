@@ -554,10 +554,10 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
    * - ``r45_new_layout.rst``, r45 and r45b from synthesis
      - 25
-     - a new layout with the drain fix, ``scan_en`` timed in ``scan_capture`` and lane 1's own scan-enable net; r45 (buffer at the centre of its loads) and r45b (at the nearest load, the tree's leads settled again) to global route, no overflow; r45 routed to no violation after iteration 7 (4,004 s), the ECO's first passes only
-     - -0.6 after global route and -130.3 on the route by the ECO's extraction (r45); -15.7 after global route (r45b)
-     - -0.0008 after global route and -65.8 on the route (r45); -0.043 (r45b)
-     - +9.9 after hold repair and -5.6 on the route (FF, r45); +9.7 (FF after hold repair, r45b)
+     - a new layout with the drain fix, ``scan_en`` timed in ``scan_capture`` and lane 1's own scan-enable net; r45 (buffer at the centre of its loads) and r45b (at the nearest load, the tree's leads settled again) to global route, no overflow; r45 routed to no violation after iteration 7 (4,004 s), then two ECO rounds, the final database from the first
+     - -0.6 after global route, -130.3 on the route, -6.2 after ECO round 1 and -52.8 after round 2 by the ECO's extraction (r45); -15.7 after global route (r45b)
+     - -0.0008 after global route, -65.8 on the route, -0.015 after round 1 (r45); -0.043 (r45b)
+     - +9.9 after hold repair, -5.6 on the route, +2.7 after round 1 (FF, r45); +9.7 (FF after hold repair, r45b)
      - 0
      - 0 (router, r45)
      - 99,625 and 99,619 placed

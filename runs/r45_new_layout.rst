@@ -182,13 +182,44 @@ build/detail_route/book_engine.odb THREADS=8 build/eco/repair_fast.odb``):
    extract fast repaired    200
    fast                     438  416 cells added; 831 nets changed; estimate hold +10.0 ps, 0 slew pins
 
-The route of the changed nets, the passes after it and the later rounds have
-not run. The estimates time the changed nets with this design's extracted wire
-RC, and r44's route read 21.5 ps worse than its estimate.
+First round's route and second round
+------------------------------------
+
+The route of the first round's 2,944 changed nets then ran (``make -o
+build/detail_route/book_engine.odb -o build/eco/repair_fast.odb THREADS=8
+build/eco/eco.rpt``). The router stopped twice with DRT-1231 on nets that no
+pass had touched (``u_lane0/u_event_builder.data_q[1][68]_reg/SE`` in the first
+iteration of session 1, ``u_lane1/u_lane_ingress.sequence_table[18][16]_reg/SI``
+in the third iteration of session 2). Session 3 destroyed both nets' wires and
+routed to no violation in 37 minutes (20,847, 1,955, 1,069, 29, 3, 2, 2, 0;
+1,026,543 um of wire). The three sessions took 5,539 s.
+
+The second round (``make -o build/detail_route/book_engine.odb -o
+build/eco/book_engine.odb -o build/eco/eco.rpt THREADS=8 build/eco2/eco.rpt``)
+routed its 365 changed nets in one session (1,753 s) to no violation.
+
+.. code-block:: text
+
+   figure                      detailed route   round 1, estimate   round 1, routed   round 2, routed
+   WNS at SS (ps)                    -130.3            -31.1              -6.2             -52.8
+   TNS at SS (ps)                   -65,828           -1,410             -14.6          -1,702.4
+   slew pins at SS                    1,000                0                24                48
+   hold at FF (ps)                     -5.6            +10.0              +2.7              +3.3
+   slew pins at FF                      125                0                30                75
+
+Round 1's route read -55.2 ps before its 44 swaps after the route, and -6.2 ps
+after them, on ``u_level_sram_3``'s ``addr_in[2]`` in lane 0. Round 2's
+estimate before its route was +13.6 ps. Its route then read -52.8 ps from
+``u_update_control.step_q[3]_reg`` to ``u_event_builder.data_q[1][80]_reg``,
+so the router's moves of nets next to the changed ones cost more than the
+round repaired. The final database (``make ... ECO_ROUNDS=1 final``, 44 s) is
+therefore written from round 1.
 
 Not run
 -------
 
-The ECO's route and later passes, the final stage, the views, the clock report
-on a routed tree, the project's scripts and the whole sign-off have not run on
-either layout. r45b was not routed.
+The views, the clock report on the routed tree, the project's scripts and the
+whole sign-off have not run on the final database, since they would not have
+finished inside the session. Hold at FF (+2.7 ps) is below the flow's 10 ps
+margin, and slew is over at 24 pins at SS and 30 at FF by the ECO's
+extraction. r45b was not routed.

@@ -18,15 +18,13 @@ run `drain_snapshot`), `scan_capture` times `scan_en` against 2.5 ns on both clo
 scan-enable net of its own at stitching, and the hand-off views write a UPF that binds to the flat
 netlist. r44's layout therefore no longer matches the RTL. A new layout from synthesis, r45, was routed
 to no violation in 8 iterations (4,004 s) with the flow at commit d05e1f5, after global route at
--0.6 ps with no overflow (`runs/r45_new_layout.rst`). On its route the ECO's first passes read setup
-at SS at -130.3 ps (TNS -65.8 ns), and -64.4 ps after the 1,101 threshold-voltage swaps that they
-chose. Hold at FF reads -5.6 ps, and slew is over the limit at 1,000 pins at SS and 125 at FF, the
-latter on five nets outside the scan enable's tree. The ECO's first round has run up to its route,
-with an estimate of -31.1 ps at SS and hold +10.0 ps at FF with no slew pin. The current flow puts the lane-1 scan-enable
+-0.6 ps with no overflow (`runs/r45_new_layout.rst`). Two ECO rounds ran on its route. The first took setup at SS from -130.3 ps (TNS -65.8 ns) to -6.2 ps
+(TNS -14.6 ps), with hold at FF +2.7 ps and slew over the limit at 24 pins at SS and 30 at FF, by the
+ECO's extraction. The second round's route made setup worse (-52.8 ps), so the final database is
+written from the first (`make ... ECO_ROUNDS=1 final`). The current flow puts the lane-1 scan-enable
 buffer at another start point and settles the tree's SRAM leads in passes. Its run from r45's global
 placement, r45b, reached global route at -15.7 ps, and its tree misses the skew across the domains at
-TT and FF (51.7 ps against 50, 47.0 against 40). The ECO's route, the views, the project's scripts
-and the whole sign-off have not run on either layout. On the current RTL, sign-off's lock, design,
+TT and FF (51.7 ps against 50, 47.0 against 40). The views, the project's scripts and the whole sign-off have not run on r45's final database. On the current RTL, sign-off's lock, design,
 bench, coverage and mutants checks pass.
 
 The last whole sign-off, r44s, ran on the final database of r44 (r34's detailed route with four ECO
@@ -43,7 +41,7 @@ open item stands in `signoff/pending`, keyed by the items that failed in r44s.
 | update period, each lane | at most 40 cycles | 34 cycles | bench `workload` (`bench_update_cycles`) |
 | latency, handshake to top of book | at most 40 cycles | 38 cycles | bench `workload` (`bench_verdict_latency_cycles`) |
 | main clock at SS, 0.63 V, 100 C, after placement | 1.25 ns, 38 ps setup uncertainty, 5% OCV | WNS -91.7 ps, TNS -19.7 ns (r45b; r45 -90.6 ps; r22 on the earlier RTL -2.0 ps) | `runs/r45_new_layout.rst`, `runs/r22_register_copies_flow.rst` |
-| main clock at SS after the tree | met | r45: +0.4 ps after setup and hold repair, -0.6 ps (TNS -0.8 ps) after global route and its repair; -130.3 ps (TNS -65.8 ns) on its route by the ECO's extraction, before any repair; r45b: +0.3 ps, then -15.7 ps (TNS -42.9 ps) after global route. On the earlier RTL, r34's tree read -29.8 ps after global route, -83.9 ps in sign-off on its route without the ECO (r37s) and -3.0 ps after four ECO rounds (9 endpoints, TNS -0.016 ns, r44s) | `runs/r45_new_layout.rst`, `runs/r37_tree_routed.rst`, `runs/r44_eco_fourth_round.rst` |
+| main clock at SS after the tree | met | r45: +0.4 ps after setup and hold repair, -0.6 ps (TNS -0.8 ps) after global route and its repair; -130.3 ps (TNS -65.8 ns) on its route by the ECO's extraction, before any repair, and -6.2 ps (TNS -14.6 ps) after one ECO round; r45b: +0.3 ps, then -15.7 ps (TNS -42.9 ps) after global route. On the earlier RTL, r34's tree read -29.8 ps after global route, -83.9 ps in sign-off on its route without the ECO (r37s) and -3.0 ps after four ECO rounds (9 endpoints, TNS -0.016 ns, r44s) | `runs/r45_new_layout.rst`, `runs/r37_tree_routed.rst`, `runs/r44_eco_fourth_round.rst` |
 | global route | no overflow | none (r45, r45b); r28 needed 11 extra rounds with half of M2, 45% of M3 and a tenth of M4 reserved | `runs/r45_new_layout.rst`, `runs/r28_clock_layer_reserve.rst` |
 | detailed route | no violation | none after eight iterations (r45, 44,969 after the first, 4,004 s, 1,017,034 um of wire); on the earlier RTL: none after nine iterations on r34's tree (r37, 45,962 after the first, 9,070 s, 1,024,086 um of wire); the ECO's route of its 1,968 changed nets none after 30 (r38, 11,404 after the first, 5,669 s in its last session, 1,026,236 um); the second round's 612 none after 6 (r40, 7,174 after the first, 3,650 s in its last session, 1,027,399 um); the third's 280 none after 6 (r43, 2,123 after the first, 3,964 s in one session, 1,028,255 um); the fourth's 383 none after 23 (r44, 4,346 after the first, 4,412 s in one session, 1,029,145 um) | `runs/r45_new_layout.rst`, `runs/r37_tree_routed.rst`, `runs/r38_eco_changed_route.rst`, `runs/r40_eco_second_round.rst`, `runs/r43_eco_third_round.rst`, `runs/r44_eco_fourth_round.rst` |
 | DRC and LVS | no class of error beyond a stock block's | on r44 (earlier RTL): none judged (86,318 markers in 18 rules that stock blocks break too), LVS clean (r44s) | `runs/r44_eco_fourth_round.rst` |
@@ -126,8 +124,8 @@ the one surviving mutant starts `read_pending_q` at 1 after reset, which no port
 
 Open items; each sign-off miss also stands in `signoff/pending`:
 
-- The new layouts have not been repaired by the ECO or signed off (`runs/r45_new_layout.rst`). r45 is
-  routed with the flow at commit d05e1f5. Its scan stitching put `scan_en_lane1_buffer` at the centre
+- The new layouts have not been signed off (`runs/r45_new_layout.rst`). r45 is routed with the flow
+  at commit d05e1f5 and repaired by one ECO round (`ECO_ROUNDS=1`, with `-o` on its detailed route). Its scan stitching put `scan_en_lane1_buffer` at the centre
   of its loads, inside an SRAM's keepout, which placement then legalized and CI's floorplan rules
   refuse on the stitched database. The current flow starts the buffer at the lane-1 load nearest the
   centre (commit f519d5f) and settles the tree's SRAM leads in passes (commit 1cc3998). Its run,

@@ -32,8 +32,21 @@ proc fail {message} {
 # at SS and 347.5 ps at FF, so the slew margin is 15%. Both passes repair slew: in r43 the FF pass
 # repaired only hold, and 23 pins stayed over the limit at FF, 19 of them on nets that no ECO pass
 # had changed (18 on the scan enable's net of load_slew8927, 72 loads, up to 334.2 ps).
-set eco_setup_margin_ps 20
-set eco_slew_margin_percent 15
+# These margins serve the first round. A later round repairs a database that is routed and
+# extracted throughout, so it repairs only what misses there: setup and slew with no margin, and
+# hold to 6 ps, the 4 to 6 ps by which flat timing at a top has read a block's hold worse than the
+# block alone. With the first round's margins, r45's second round changed 365 nets for 4 setup
+# endpoints at -6.2 ps, and its route read -52.8 ps: a new buffer, wire13556, took 87 of the 88 loads
+# of wire12256, and its routed net reached u_lane0/_46877_ 62 ps later than before.
+if {$eco_dir eq "eco"} {
+  set eco_setup_margin_ps 20
+  set eco_slew_margin_percent 15
+  set eco_hold_margin_ps $hold_margin_ps
+} else {
+  set eco_setup_margin_ps 0
+  set eco_slew_margin_percent 0
+  set eco_hold_margin_ps 6
+}
 # Signal wire resistance (kohm per um) and capacitance (fF per um) of the changed nets' estimate,
 # from r40's extraction; see repair_pass
 set eco_wire_resistance 4.30e-2
@@ -317,7 +330,7 @@ proc report_repaired {corner} {
 # reads the parasitics that a session of their own extracted from its input database.
 proc repair_pass {odb_in corner odb_out spef_in} {
   global design_name out_dir eco_setup_margin_ps eco_slew_margin_percent eco_wire_resistance eco_wire_capacitance \
-    hold_margin_ps signal_layers clock_layers route_congestion_iterations
+    eco_hold_margin_ps signal_layers clock_layers route_congestion_iterations
 
   set unrouted_allowed [expr {$corner eq "fast" ? [read_net_list $out_dir/nets_slow.txt] : {}}]
   set unrouted [read_corner $odb_in $corner $corner $unrouted_allowed $spef_in]
@@ -358,10 +371,10 @@ proc repair_pass {odb_in corner odb_out spef_in} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization 88 -repair_tns 20
   }
 
-  # Repair hold with the flow's margin. The scan_en case is lifted, so that the shift paths get
+  # Repair hold with the round's margin. The scan_en case is lifted, so that the shift paths get
   # buffers as in hold repair after the tree.
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 88
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 88
   set_case_analysis 0 [get_ports scan_en]
   assign_new_cells $block $cells_before
   report_repaired $corner

@@ -322,6 +322,87 @@ proc report_repaired {corner} {
   close $handle
 }
 
+# Buffer each net on which a pin stays over the slew limit after repair_design. The resizer
+# judges its moves by the placement estimate, so a net whose route detours keeps its slew: in r45's
+# second round the two-pin net u_lane0/_37744_, 63 um from driver to load, had 35.9 fF of routed
+# wire and read 371.9 ps at u_lane0/_77556_/B, and repair_design changed nothing. One buffer of
+# eco_slew_buffer goes on the straight line halfway from the driver to the pins over the limit
+# and takes those pins, so that each half has about a quarter of the net's RC product. Clock nets
+# are left to the tree. Returns the number of buffers.
+set eco_slew_buffer BUFx6f_ASAP7_75t_R
+proc buffer_slew_misses {corner} {
+  global out_dir eco_dir eco_slew_buffer
+  set report $out_dir/slew_misses_$corner.rpt
+  tee -quiet -file $report {report_check_types -max_slew -violators -digits 2}
+  set handle [open $report]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  set loads {}
+  set nets {}
+  foreach line $lines {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin_name]} {
+      fail "unparsed line in $report: $line"
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      fail "no single pin $pin_name of $report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      fail "no net at $pin_name"
+    }
+    set net_name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets $net_name $net
+    # A driver over the limit gives up every load of its net
+    if {[get_property $pin direction] eq "output"} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        dict lappend loads $net_name $load
+      }
+    } else {
+      dict lappend loads $net_name $pin
+    }
+  }
+  set count 0
+  dict for {net_name pins} $loads {
+    set pins [lsort -unique $pins]
+    set driver ""
+    foreach iterm [[sta::sta_to_db_net [dict get $nets $net_name]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      fail "net $net_name has no driver pin for its slew buffer"
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set n [llength $pins]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {($driver_x + $sum_x / $n) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / $n) / 2.0 / $dbu}]
+    # Named here: left to the resizer, the name crashed OpenROAD in makeNewInstName
+    insert_buffer -buffer_cell $eco_slew_buffer -net [dict get $nets $net_name] -load_pins $pins \
+      -location [list $x $y] -buffer_name ${eco_dir}_slew_buffer_$count -net_name ${eco_dir}_slew_net_$count
+    puts [format "eco: slew buffer on %s for %d pins at (%.2f, %.2f) um" $net_name $n $x $y]
+    incr count
+  }
+  return $count
+}
+
 # Repair at one corner and route the changed nets globally
 # A database that a session with an extraction writes reads back into the router with its wires
 # changed: the router's own check found about 60,000 violations in a 30 by 30 um box of r34's route
@@ -329,7 +410,7 @@ proc report_repaired {corner} {
 # the same on r37's SS pass (r37). So no pass that writes a database extracts: each repair pass
 # reads the parasitics that a session of their own extracted from its input database.
 proc repair_pass {odb_in corner odb_out spef_in} {
-  global design_name out_dir eco_setup_margin_ps eco_slew_margin_percent eco_wire_resistance eco_wire_capacitance \
+  global design_name out_dir eco_dir eco_setup_margin_ps eco_slew_margin_percent eco_wire_resistance eco_wire_capacitance \
     eco_hold_margin_ps signal_layers clock_layers route_congestion_iterations
 
   set unrouted_allowed [expr {$corner eq "fast" ? [read_net_list $out_dir/nets_slow.txt] : {}}]
@@ -366,6 +447,9 @@ proc repair_pass {odb_in corner odb_out spef_in} {
   # pins of the scan enable's net of load_slew8927 over the limit with the case held.
   unset_case_analysis [get_ports scan_en]
   repair_design -max_utilization 88 -slew_margin $eco_slew_margin_percent
+  if {$eco_dir ne "eco"} {
+    buffer_slew_misses $corner
+  }
   set_case_analysis 0 [get_ports scan_en]
   if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization 88 -repair_tns 20

@@ -104,7 +104,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_pin clk
 set hold_margin_ps 10
 
-# Cell libraries at FF (0.77 V, 25 C) for repair from the clock tree on
+# Cell libraries at FF (0.77 V, 0 C) for repair from the clock tree on
 foreach {vt tag} $vt_tags {
   set liberty_fast($vt) [string map {_SS_ _FF_} $liberty($vt)]
 }

@@ -176,9 +176,9 @@ detail_route: $(BUILD)/detail_route/$(DESIGN).odb
 # database extracts it; the extraction of the SS pass's database at FF has a session of its own.
 # The ECO runs in ECO_ROUNDS rounds: the first repairs the detailed route in eco/, and each later
 # round repairs the round before it, in eco2/ and so on, timing the nets that the round before
-# changed by their extraction in place of their estimate.
+# changed by their extraction in place of their estimate. Three rounds made r45's signed-off database.
 .PHONY: eco
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_DIRS := eco $(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),eco$(round))
 ECO_LAST := $(lastword $(ECO_DIRS))
 export ECO_LAST

@@ -554,13 +554,13 @@ last row gives sign-off's own figures on its routed and extracted database.
      -
    * - ``r45_new_layout.rst``, r45 and r45b from synthesis
      - 25
-     - a new layout with the drain fix, ``scan_en`` timed in ``scan_capture`` and lane 1's own scan-enable net; r45 (buffer at the centre of its loads) and r45b (at the nearest load, the tree's leads settled again) to global route, no overflow; r45 routed to no violation after iteration 7 (4,004 s), then two ECO rounds, the final database from the first
-     - -0.6 after global route, -130.3 on the route, -6.2 after ECO round 1 and -52.8 after round 2 by the ECO's extraction (r45); -15.7 after global route (r45b)
-     - -0.0008 after global route, -65.8 on the route, -0.015 after round 1 (r45); -0.043 (r45b)
-     - +9.9 after hold repair, -5.6 on the route, +2.7 after round 1 (FF, r45); +9.7 (FF after hold repair, r45b)
+     - a new layout with the drain fix, ``scan_en`` timed in ``scan_capture`` and lane 1's own scan-enable net; r45 (buffer at the centre of its loads) and r45b (at the nearest load, the tree's leads settled again) to global route, no overflow; r45 routed to no violation after iteration 7 (4,004 s), then three ECO rounds: the first with margins (2,944 nets routed again), a second without margins (16 nets), a third that buffers a detoured net (2 nets); r45s, r45t and r45u, whole sign-off after each: SIGNOFF OPEN (slack and electrical), SIGNOFF FAIL (two pending setup rows with nothing left under them; electrical open on one pin) and SIGNOFF PASS, 28 checks (r45u)
+     - -0.6 after global route, -130.3 on the route, -6.2 after ECO round 1 (r45s), +0.6 after rounds 2 and 3 (r45t, r45u); the first try of round 2, with the first round's margins, -52.8 (r45); -15.7 after global route (r45b)
+     - -0.0008 after global route, -65.8 on the route, -0.015 after round 1, 0 after rounds 2 and 3 (r45); -0.043 (r45b)
+     - +9.9 after hold repair, -5.6 on the route, +2.7, +3.3 and +3.1 after rounds 1, 2 and 3 (FF, sign-off r45s, r45t, r45u); +9.7 (FF after hold repair, r45b)
      - 0
-     - 0 (router, r45)
-     - 99,625 and 99,619 placed
+     - 0 (router, r45); 84,721 markers in 17 rules that stock blocks break too, none judged (r45u)
+     - 99,625 and 99,619 placed; 104,771 placed after round 3 (r45)
      -
 
 Overflow is the global route estimate at the end of placement, without layer

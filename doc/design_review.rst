@@ -311,7 +311,10 @@ Runs are named by their record in ``runs/``.
        and TNS -0.44 ns after its route, by the ECO's extraction; r43s,
        whole sign-off: -16.8 ps, 17 endpoints, TNS -0.06 ns); r44 (a fourth
        round: +3.4 ps by the estimate, -18.1 ps after the route, -3.0 ps
-       after two swaps, 9 endpoints in r44s). Open.
+       after two swaps, 9 endpoints in r44s); r45 (a new route: -130.3 ps,
+       -6.2 ps after a first round with margins, +0.6 ps after a second that
+       repairs only the extracted misses, 16 nets; r45u, whole sign-off: met
+       in every mode at every corner). Met in r45u.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),
@@ -332,7 +335,9 @@ Runs are named by their record in ``runs/``.
        clock nets' Steiner trees at alpha 1.0 took PD_AON's skew from 58.6
        to 54.6 ps at global route, not routed); r41 (threshold-voltage swaps
        of 57 tree buffers on r38's route: 59.2 ps at SS, met, but 53.0 at TT
-       and 51.2 at FF, over; not in the flow). Open until a routed tree
+       and 51.2 at FF, over; not in the flow); r45u (a new tree, routed:
+       lane 1 and PD_AON met at SS and TT, across the boundary 61.2 ps at SS
+       and 42.5 at FF, PD_AON 42.2 at FF, over). Open until a routed tree
        meets the budget.
    * - R4
      - With the SRAMs clocked 91 to 180 ps ahead of their registers, r15's
@@ -346,8 +351,10 @@ Runs are named by their record in ``runs/``.
      - r19 (leads 104 to 156 ps after hold repair); r33 (routed sign-off:
        read-data hold met at every corner, leads 100.7 to 134.6 ps at SS;
        hold -15.2 ps at FF on a scan path, which the ECO repairs; the ECO's
-       hold and sign-off's agree at SS and FF). Open until a routed sign-off
-       run shows no negative hold.
+       hold and sign-off's agree at SS and FF); r45u (hold met in every mode
+       at every corner, +3.1 ps at FF; two or three of lane 0's SRAMs lead by
+       more than the window on the routed tree, which stands under R3). Met
+       in r45u.
 
 Later reviews of the RTL, the constraints and the hand-off views found three
 more faults, each fixed with a test or a check that fails before the fix.

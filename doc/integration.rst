@@ -10,23 +10,19 @@ north of the block, on the rail ``VDD_L1`` that the chip switches, and ``VSS``
 is shared. Port and register formats are in the interface description, and the
 behaviour behind them in the specification.
 
-The design is not signed off. Run r43s, the whole sign-off run on the final
-database of run r43 (run r34's detailed route after three ECO rounds), ended
-SIGNOFF OPEN with 26 checks passing, while its slack and electrical checks are
-open (see Open points). Routing is finished with no router violation and no
-open net. In r43s, DRC found no violation in the rules it judges and LVS is
-clean. The DRC deck ran on 77 of the die's 384 windows and does not judge 18
-rules that stock blocks break too (86,039 markers). The kit has no LVS deck, so
-LVS traced the GDS metal and vias to the cell pins and extracted no device.
+The design is signed off. Run r45u, the whole sign-off run on the final
+database of run r45 (its detailed route after three ECO rounds), ended SIGNOFF
+PASS with 28 checks passing. Routing is finished with no router violation and
+no open net. DRC found no violation in the rules it judges and LVS is clean.
+The DRC deck ran on 77 of the die's 384 windows and does not judge 17 rules
+that stock blocks break too (84,721 markers). The kit has no LVS deck, so LVS
+traced the GDS metal and vias to the cell pins and extracted no device. The
+project's own clock report fails on the routed tree (see Clocks and Open
+points).
 
-A fourth ECO round, r44, took setup at SS from -16.8 to -3.0 ps but left slew
-over the limit at 64 pins at SS and 72 at FF, on two scan-enable nets (sign-off
-run r44s). Its tree, power and IR figures are within 1.6 ps and 0.01 mW of
-r43's. The figures below stay on r43.
-
-Figures of the database and of the project's scripts name r43, and sign-off's
-own figures name r43s. A figure that r43 did not renew still names its earlier
-run. Every figure must be renewed on the signing run.
+Figures of the database and of the project's scripts name r45, and sign-off's
+own figures name r45u. A figure that r45 did not renew still names its earlier
+run.
 
 
 Outline and pins
@@ -35,7 +31,7 @@ Outline and pins
 The die is 156.60 um wide and 235.44 um tall, with the core inset by 2.16 um.
 ``PD_LANE1`` spans x = 6.48 to 150.12 um and y = 113.27 to 233.28 um, and the
 region boundary seen by the pin placer is at y = 113.40 um. Coordinates are
-from the block's lower-left corner. Run r43's final database contains 105,326
+from the block's lower-left corner. Run r45's final database contains 104,771
 placed cells besides the ten SRAMs.
 
 Pins are placed by the flow within the spans below (``place_ports`` in the flow
@@ -94,7 +90,7 @@ registers, and lane 1 through one always-on clock gate. Each lane also gates
 three groups of its own registers, so the ``clk`` tree contains seven clock
 gates. ``pclk`` drives only the APB bridge. The trees are built inside the
 block, with the SRAMs clocked early from the register tree. The figures are
-from the clock report (``scripts/clock_report.tcl``) on run r43's final
+from the clock report (``scripts/clock_report.tcl``) on run r45's final
 extracted database:
 
 .. list-table::
@@ -109,42 +105,46 @@ extracted database:
    * - SS
      - ``clk``
      - 10,897
-     - 470.8 / 492.5 / 541.9
-     - 71.1
+     - 478.0 / 507.5 / 539.2
+     - 61.2
    * - SS
      - ``pclk``
      - 90
-     - 186.0 / 188.5 / 190.7
-     - 4.8
+     - 189.0 / 191.1 / 194.1
+     - 5.1
    * - TT
      - ``clk``
      - 10,897
-     - 337.0 / 355.2 / 398.1
-     - 61.2
+     - 343.4 / 367.1 / 392.5
+     - 49.1
    * - TT
      - ``pclk``
      - 90
-     - 128.7 / 130.6 / 132.5
-     - 3.8
+     - 130.4 / 132.3 / 134.9
+     - 4.4
    * - FF
      - ``clk``
      - 10,897
-     - 262.0 / 279.3 / 318.5
-     - 56.5
+     - 268.8 / 289.1 / 311.2
+     - 42.5
    * - FF
      - ``pclk``
      - 90
-     - 97.5 / 99.6 / 101.3
-     - 3.8
+     - 98.9 / 100.8 / 103.1
+     - 4.1
 
-Each SRAM clock pin leads the mean register arrival of its tree by 97.2 to
-108.7 ps at SS, 72.2 to 79.6 ps at TT and 57.8 to 65.3 ps at FF, which meets the
-specification's Clock budget (under Clocks and resets) at every corner.
+Each SRAM clock pin leads the mean register arrival of its tree by 96.7 to
+116.9 ps at SS, 71.3 to 90.5 ps at TT and 57.2 to 75.7 ps at FF. The spread of
+the leads meets the specification's Clock budget (under Clocks and resets) at
+every corner, but lane 0's level SRAM 1 and queue SRAM lead by more than the
+window at every corner (116.2 and 116.9 ps at SS against 85 to 115), and its
+level SRAM 3 too at FF (72.4 ps against 42 to 72). This stands open.
 
 That budget also holds the ``clk`` register skew within each domain and between
-the domains to 60 ps at SS, 50 ps at TT and 40 ps at FF. Lane 1 meets it. The
-skew of ``PD_AON`` is over the budget at every corner, and so is the skew across
-the boundary. Both stand open. The clock report gives, for run r43:
+the domains to 60 ps at SS, 50 ps at TT and 40 ps at FF. Lane 1 meets it at
+every corner. The skew of ``PD_AON`` is over the budget at FF, and the skew
+across the boundary at SS and FF. Both stand open. The clock report gives, for
+run r45:
 
 .. list-table::
    :header-rows: 1
@@ -158,31 +158,31 @@ the boundary. Both stand open. The clock report gives, for run r43:
      - Mean arrival, lane 1 less ``PD_AON`` (ps)
    * - SS
      - 60.0
-     - 49.6
-     - 71.1
-     - 70.8
-     - -5.7
+     - 52.5
+     - 54.9
+     - 61.2
+     - -11.9
    * - TT
      - 50.0
-     - 38.0
-     - 61.2
-     - 58.1
-     - -3.2
+     - 43.7
+     - 46.0
+     - 49.1
+     - -7.7
    * - FF
      - 40.0
-     - 31.9
-     - 56.5
-     - 50.7
-     - -0.9
+     - 38.7
+     - 42.2
+     - 42.5
+     - -5.4
 
 On average, lane 1's registers are clocked a few picoseconds ahead of the
 always-on ones.
 
-Sign-off's clock check (r43s) gives the mean arrival at the registers on port
-paths, which the port budgets count from: 462.7 ps at SS, 333.8 ps at TT and
-262.5 ps at FF for ``clk``, and 177.3, 122.8 and 93.7 ps for ``pclk``. No
-register on a port path lies more than 35.5 ps from that mean at any corner,
-against the 62.5 ps that the check allows on ``clk`` in the functional modes.
+Sign-off's clock check (r45u) gives the mean arrival at the registers on port
+paths, which the port budgets count from: 477.0 ps at SS, 345.1 ps at TT and
+271.9 ps at FF for ``clk``, and 179.7, 124.5 and 94.9 ps for ``pclk``. In the
+functional modes no register on a port path lies more than 24.7 ps from that
+mean at any corner, against the 62.5 ps that the check allows on ``clk``.
 
 
 Port budgets
@@ -248,7 +248,7 @@ Resets
 ``rst_n`` and ``presetn`` are active low and each resets the whole block. Hold
 either of them low for at least 40 ns, which is 4 ``pclk`` cycles and 32 ``clk``
 cycles. Both clocks must run during the reset, since every flop has a
-synchronous reset behind the synchronizers. The reset check on run r43's final
+synchronous reset behind the synchronizers. The reset check on run r45's final
 netlist held each reset low for 40 ns from an unknown start and then watched 800
 ``clk`` cycles without an error.
 
@@ -311,7 +311,7 @@ To power lane 1 up:
    event code 3 on reaching ON. ``POWER_STATUS`` then reads state 3.
 
 A change of a ``pwr_`` input reaches the power state 3 ``clk`` cycles later.
-The figures below are from the power sequence simulation on run r43's final
+The figures below are from the power sequence simulation on run r45's final
 netlist, with lane 1 busy at the off request and lane 0 in traffic throughout:
 
 .. list-table::
@@ -320,7 +320,7 @@ netlist, with lane 1 busy at the off request and lane 0 in traffic throughout:
 
    * - Interval
      - From the specification
-     - Run r43
+     - Run r45
    * - Off request to ``pwr_lane1_off_ack``, clean drain
      - at least 28 cycles
      - 55 cycles (68.75 ns)
@@ -381,8 +381,8 @@ isolation is closed, from the second cycle of ISOLATE to the start of SWEEP.
      - 0
 
 The lane-1 inputs are ignored while lane 1 is off, and you can hold them at 0.
-The isolation simulation on run r43's final netlist forced the outputs of all
-50,534 lane-1 cells unknown, the 2,425 cells of the region outside the
+The isolation simulation on run r45's final netlist forced the outputs of all
+50,537 lane-1 cells unknown, the 2,255 cells of the region outside the
 ``u_lane1`` hierarchy included. Lane 0 ran its workload with no always-on output
 unknown. Its structural check found 241 clamps and no fault, so no always-on
 cell reads a lane-1 net ahead of its clamp.
@@ -403,7 +403,7 @@ netlist, with lane 1 busy. The clamps closed 3.5 cycles after rail good fell.
 With the rail dropped 4 cycles after rail good the run passed, with one lane-1
 event lost. With 3 cycles or none, lane 1's unknowns reached the lane-1 ports
 and were latched in the egress registers. The fifth cycle covers the
-synchronizer's phase. The power sequence simulation of run r43 ran only the
+synchronizer's phase. The power sequence simulation of run r45 ran only the
 normal sequence above and did not repeat this case.
 
 
@@ -447,45 +447,45 @@ itself, on each supply net. Sign-off fed the block from ideal sources at its
 feed points, and the IR report feeds it at the same points, so the whole limit
 was spent inside the block. The drop in the package, the bumps and the top's
 own grid adds to the block's, and the top must keep its part within what is
-left. The drops at the workload are from sign-off's IR check (r43s), and those
-at 1.25 times the workload from the IR report of the hand-off views (r43):
+left. The drops at the workload are from sign-off's IR check (r45u), and those
+at 1.25 times the workload from the IR report of the hand-off views (r45):
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Net
-     - Block at the workload, r43s
+     - Block at the workload, r45u
      - Left for the top, at the workload
-     - Block at 1.25 times, r43
+     - Block at 1.25 times, r45
      - Left for the top, at 1.25 times
    * - ``VDD``
-     - 1.56% (10.9 mV)
-     - 0.84%
-     - 1.88% (13.1 mV)
-     - 1.12%
+     - 1.57% (11.0 mV)
+     - 0.83%
+     - 1.89% (13.2 mV)
+     - 1.11%
    * - ``VSS``
-     - 1.13% (7.93 mV)
-     - 1.27%
-     - 1.94% (13.6 mV)
-     - 1.06%
+     - 1.11% (7.77 mV)
+     - 1.29%
+     - 1.88% (13.2 mV)
+     - 1.12%
    * - ``VDD_L1``
      - 0.43% (3.03 mV)
      - 1.97%
-     - 0.89% (6.25 mV)
-     - 2.11%
+     - 0.80% (5.60 mV)
+     - 2.20%
 
-At the workload ``VDD`` has the least margin, and at 1.25 times ``VSS`` has. The
-worst ``VDD`` cell in both analyses lies at about (4.2, 228.15) in the west side
-strip, far from the ``VDD`` lattice, which covers only the south stripe. The
-worst ``VSS`` pin of the IR report is at (152.15, 10.80) in the south stripe.
-The same report gives 2.84% on ``VDD`` and 1.96% on ``VDD_L1`` for the worst
-supply drop plus ground rise at one instance.
+At the workload ``VDD`` has the least margin, and at 1.25 times ``VDD`` and
+``VSS`` have about the same. The worst ``VDD`` cell in both analyses lies at
+about (4.0, 227.07) in the west side strip, far from the ``VDD`` lattice, which
+covers only the south stripe. The worst ``VSS`` pin of the IR report is at
+(152.74, 27.00) in the south stripe. The same report gives 2.85% on ``VDD`` and
+1.93% on ``VDD_L1`` for the worst supply drop plus ground rise at one
+instance.
 
 Sign-off's drops rest on 47.96 mW at TT on the workload (its power check, run
-r43s), of which 34.92 mW are the ten SRAMs at about 3.5 mW each. The IR report
-takes the activity of the workload run on the RTL with each SRAM at 3.5 mW,
-which gives 53.77 mW, and scales it to 67.22 mW. The SRAM figures come from a
+r45u). The IR report takes the activity of the workload run on the RTL with
+each SRAM at 3.5 mW, which gives 53.75 mW, and scales it to 67.19 mW. The SRAM figures come from a
 typical-only view, so every drop above is an estimate.
 
 
@@ -495,7 +495,7 @@ Scan and test modes
 There are eight scan chains, each within one power domain and one clock. Every
 flop is an SDFH, which has only QN, so a bit leaves a chain of n flops inverted
 n times. Chains 0, 4 and 5 have odd lengths and invert. The lengths are from the
-scan shift simulation on run r43's final netlist, which shifted all eight chains
+scan shift simulation on run r45's final netlist, which shifted all eight chains
 without a mismatch:
 
 .. list-table::
@@ -557,7 +557,7 @@ Placing four engines
 ====================
 
 Four engines take 4 x 36,869.9 um2 (0.147 mm2) before the channels between
-them, and about 192 mW at TT on the workload (4 x 47.96 mW, run r43s).
+them, and about 192 mW at TT on the workload (4 x 47.96 mW, run r45u).
 
 You can place an engine as N or mirrored about its vertical axis (FN), which
 keeps its SRAMs in N and MY. Do not rotate it by 90 degrees, because its pins
@@ -611,19 +611,17 @@ ones that a top sees most often:
 Open points
 ===========
 
-* Setup misses at SS by 16.8 ps in r43s, at 17 of 23,166 endpoints (58.3 ps in
-  all) in both functional modes. The worst path runs inside lane 1, from
-  ``u_lane1/u_lane_ingress.decode_upper_copy[0]_reg`` to
-  ``decide_register[30]_reg``, and touches no port. Setup is met at TT
-  (+110.4 ps) and FF (+161.2 ps), and hold is met in every mode at every corner
-  (+28.6, +17.0 and +9.4 ps at SS, TT and FF).
-* Slew is over its 320 ps limit at 2 pins at SS, 2 at TT and 23 at FF in r43s.
-  The worst is ``clone13486/A`` (327.4, 333.1 and 347.5 ps), and 18 of the FF
-  pins are on the scan enable's net.
-* The ``clk`` skew of ``PD_AON`` is over the specification's Clock budget at
-  every corner (71.1, 61.2 and 56.5 ps against 60, 50 and 40 ps, run r43), and
-  so is the skew across the boundary (Clocks, above). Sign-off's clock check,
-  which judges the port registers, passes.
+* Setup is met at SS by 0.6 ps in r45u, inside lane 1 from
+  ``u_lane1/u_lane_ingress.decode_upper_copy[1]_reg`` to
+  ``decide_register[13]_reg``, and hold at FF by 3.1 ps, on the shift path from
+  ``u_lane0/job_edit_price[11]_reg`` to ``u_lane_ingress.state_table[5][0]_reg``.
+  Flat timing at a top can read a block's hold a few picoseconds worse than the
+  block alone, so time the block flat with the top before tape-out.
+* The ``clk`` skew across the boundary is over the specification's Clock budget
+  at SS and FF (61.2 and 42.5 ps against 60 and 40 ps, run r45), the skew of
+  ``PD_AON`` at FF (42.2 ps), and two or three of lane 0's SRAMs lead their
+  registers by more than the budget's window (Clocks, above). Sign-off's clock
+  check, which judges the port registers, passes.
 * A reply still owed by the recovery server from before a lane reset can leave
   the server with one surplus request, and one surplus snapshot that the lane
   discards, per lane reset (specification, section Lane reset and the recovery
@@ -631,7 +629,7 @@ Open points
   recovery protocol, which is a port change.
 * The SRAM Liberty is a typical view at every corner. SRAM timing is derated by
   10% and is an estimate, and so are the SRAM power (3.5 mW each), the block's
-  power and the IR drop above. In r43s none of the worst setup and hold paths
-  at any corner starts or ends at an SRAM.
+  power and the IR drop above. In r45u none of the worst setup and hold paths
+  of the functional modes at any corner starts or ends at an SRAM.
 * A loss of ``VDD_L1`` with less than 5 cycles' warning on rail good corrupts
   always-on state (above). The chip's controller must give that warning.

@@ -176,12 +176,12 @@ detail_route: $(BUILD)/detail_route/$(DESIGN).odb
 # database extracts it; the extraction of the SS pass's database at FF has a session of its own.
 # The ECO runs in ECO_ROUNDS rounds: the first repairs the detailed route in eco/, and each later
 # round repairs the round before it, in eco2/ and so on, timing the nets that the round before
-# changed by their extraction in place of their estimate. Three rounds made r45's signed-off database.
+# changed by their extraction in place of their estimate. The final stage takes the round that
+# misses the fewest sign-off figures (flow/final.tcl).
 .PHONY: eco
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 2
 ECO_DIRS := eco $(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),eco$(round))
-ECO_LAST := $(lastword $(ECO_DIRS))
-export ECO_LAST
+export ECO_DIRS
 
 # One pass of round $(1): pass, corner, state
 define eco_pass
@@ -204,7 +204,7 @@ ECO_SOURCE_$(1) := $(2)
 ECO_REPORT_$(1) := $(3)
 
 $(BUILD)/$(1)/inputs.sha256: $(2) $(4) FORCE
-	@flow/stamp.sh $$@ $(2) $(3) flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON) \
+	@flow/stamp.sh $$@ $(2) $(3) flow/eco.tcl flow/figures.tcl $(SDC_FILES) $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE)
 
 $(BUILD)/$(1)/figures_before_fast.txt: $(BUILD)/$(1)/inputs.sha256 | $(LIB_COPIES)
@@ -265,9 +265,12 @@ $(foreach round,$(wordlist 2,$(words $(ECO_DIRS)),1 2 3 4),$(eval $(call eco_rou
 
 eco: $(foreach dir,$(ECO_DIRS),$(BUILD)/$(dir)/eco.rpt)
 
-# Fill, final database, DEF, netlist and GDS, and the clock report on the extracted layout
-$(BUILD)/final/inputs.sha256: $(BUILD)/$(ECO_LAST)/$(DESIGN).odb $(BUILD)/$(ECO_LAST)/eco.rpt FORCE
-	@flow/stamp.sh $@ $< flow/final.tcl scripts/write_gds.py $(FLOW_COMMON) -- ECO_LAST=$(ECO_LAST)
+# Fill, final database, DEF, netlist and GDS from the ECO round that misses the fewest sign-off
+# figures (flow/final.tcl), and the clock report on the extracted layout
+ECO_FINAL_INPUTS := $(foreach dir,$(ECO_DIRS),$(BUILD)/$(dir)/$(DESIGN).odb $(BUILD)/$(dir)/figures_after_slow.txt \
+  $(BUILD)/$(dir)/figures_after_fast.txt)
+$(BUILD)/final/inputs.sha256: $(ECO_FINAL_INPUTS) $(foreach dir,$(ECO_DIRS),$(BUILD)/$(dir)/eco.rpt) FORCE
+	@flow/stamp.sh $@ $(ECO_FINAL_INPUTS) flow/final.tcl flow/figures.tcl scripts/write_gds.py $(FLOW_COMMON) -- ECO_DIRS=$(ECO_DIRS)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,final)

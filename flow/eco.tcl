@@ -749,27 +749,8 @@ proc apply_swaps {odb_in tag odb_out} {
   puts "eco: $swapped cells swapped to another threshold voltage, every signal net keeps its wires, wrote $odb_out"
 }
 
-# Read the key and value lines of a pass, failing on a missing file, line or key
-proc read_figures {file_name keys} {
-  if {![file exists $file_name]} {
-    fail "$file_name is missing"
-  }
-  set figures {}
-  set handle [open $file_name]
-  foreach line [split [read -nonewline $handle] "\n"] {
-    if {![regexp {^(\w+) (\S+)$} $line -> key value]} {
-      fail "unparsed line in $file_name: $line"
-    }
-    dict set figures $key $value
-  }
-  close $handle
-  foreach key $keys {
-    if {![dict exists $figures $key]} {
-      fail "$file_name has no $key"
-    }
-  }
-  return $figures
-}
+# read_figures: the key and value lines of a pass
+source [file join [file dirname [info script]] figures.tcl]
 
 proc write_summary {} {
   global out_dir eco_dir source_odb

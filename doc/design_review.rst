@@ -314,7 +314,9 @@ Runs are named by their record in ``runs/``.
        after two swaps, 9 endpoints in r44s); r45 (a new route: -130.3 ps,
        -6.2 ps after a first round with margins, +0.6 ps after a second that
        repairs only the extracted misses, 16 nets; r45u, whole sign-off: met
-       in every mode at every corner). Met in r45u.
+       in every mode at every corner); r46s (the flow from a clean build folder,
+       two ECO rounds: -36.3 ps at SS, 17 endpoints). Met in r45u; open in
+       r46, which the flow builds.
    * - R3
      - The tree leaves lane 1's registers 73 ps after the always-on ones and
        spreads the SRAM clock pins over 130 ps (r18: skew 176.9 ps at SS),
@@ -337,8 +339,9 @@ Runs are named by their record in ``runs/``.
        of 57 tree buffers on r38's route: 59.2 ps at SS, met, but 53.0 at TT
        and 51.2 at FF, over; not in the flow); r45u (a new tree, routed:
        lane 1 and PD_AON met at SS and TT, across the boundary 61.2 ps at SS
-       and 42.5 at FF, PD_AON 42.2 at FF, over). Open until a routed tree
-       meets the budget.
+       and 42.5 at FF, PD_AON 42.2 at FF, over); r46 (the flow from a clean
+       build folder: lane 1 78.7 ps and across the boundary 77.8 ps at SS,
+       over). Open until a routed tree meets the budget.
    * - R4
      - With the SRAMs clocked 91 to 180 ps ahead of their registers, r15's
        sign-off finds hold at -21.6 ps at SS on a queue SRAM's read data, whose
@@ -353,8 +356,9 @@ Runs are named by their record in ``runs/``.
        hold -15.2 ps at FF on a scan path, which the ECO repairs; the ECO's
        hold and sign-off's agree at SS and FF); r45u (hold met in every mode
        at every corner, +3.1 ps at FF; two or three of lane 0's SRAMs lead by
-       more than the window on the routed tree, which stands under R3). Met
-       in r45u.
+       more than the window on the routed tree, which stands under R3); r46s
+       (hold met in every mode at every corner, +5.7 ps at FF). Met in r45u
+       and r46s.
 
 Later reviews of the RTL, the constraints and the hand-off views found three
 more faults, each fixed with a test or a check that fails before the fix.

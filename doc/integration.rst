@@ -10,19 +10,20 @@ north of the block, on the rail ``VDD_L1`` that the chip switches, and ``VSS``
 is shared. Port and register formats are in the interface description, and the
 behaviour behind them in the specification.
 
-The design is signed off. Run r45u, the whole sign-off run on the final
-database of run r45 (its detailed route after three ECO rounds), ended SIGNOFF
-PASS with 28 checks passing. Routing is finished with no router violation and
-no open net. DRC found no violation in the rules it judges and LVS is clean.
-The DRC deck ran on 77 of the die's 384 windows and does not judge 17 rules
-that stock blocks break too (84,721 markers). The kit has no LVS deck, so LVS
-traced the GDS metal and vias to the cell pins and extracted no device. The
-project's own clock report fails on the routed tree (see Clocks and Open
-points).
+The design is not signed off at this commit. The flow builds run r46 from a
+clean build folder, and r46s, the whole sign-off run on its final database,
+ended SIGNOFF OPEN: 26 checks pass; setup misses at SS by 36.3 ps in the
+functional modes (17 endpoints), and 17, 21 and 44 pins are over the slew limit
+at SS, TT and FF. Routing is finished with no router violation and no open
+net, DRC found no violation in the rules it judges (85,032 markers in 17 rules
+that stock blocks break too, on 77 of the die's 384 windows) and LVS is clean.
+The kit has no LVS deck, so LVS traced the GDS metal and vias to the cell pins
+and extracted no device. Run r45's database, from an earlier flow that the
+repository no longer rebuilds, was signed off (r45u, SIGNOFF PASS).
 
-Figures of the database and of the project's scripts name r45, and sign-off's
-own figures name r45u. A figure that r45 did not renew still names its earlier
-run.
+The figures below name r45, r45u or r46. The views, their IR report, the reset
+check and the isolation, power sequence and scan shift simulations have not
+run on r46, so their figures are r45's.
 
 
 Outline and pins

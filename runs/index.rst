@@ -563,6 +563,17 @@ last row gives sign-off's own figures on its routed and extracted database.
      - 99,625 and 99,619 placed; 104,771 placed after round 3 (r45)
      -
 
+   * - ``r46_clean_build.rst``, r46 from a clean build folder
+     - 25
+     - the flow of commit b91e355 from synthesis, as r45b to global route; routed to no violation after iteration 8 (3,757 s); two ECO rounds (3,056 and 19 nets); the final stage takes the round that misses the fewest sign-off figures (round 2); r46s, whole sign-off: SIGNOFF OPEN, 26 pass, slack and electrical open
+     - -15.7 after global route, -111.9 on the route, -34.9 after round 1, -36.3 after round 2 (r46s, 17 endpoints)
+     - -0.043 after global route, -36.6 on the route, -0.45 and -0.36 after rounds 1 and 2
+     - +8.3 and +8.4 after rounds 1 and 2 (FF, func); +5.7 (FF, scan_capture, r46s)
+     - 0
+     - 0 (router); 85,032 markers in 17 rules that stock blocks break too, none judged (r46s)
+     - 105,102 placed after round 2
+     -
+
 Overflow is the global route estimate at the end of placement, without layer
 adjustment. r09 (narrower side strips, a lane-1 macro row near the north edge and a
 placement density of 0.62) stopped in legalization and is described in the r08

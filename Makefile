@@ -275,7 +275,7 @@ $(BUILD)/final/inputs.sha256: $(ECO_FINAL_INPUTS) $(foreach dir,$(ECO_DIRS),$(BU
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,final)
 
-$(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).odb scripts/clock_report.tcl flow/clock_budget.tcl $(FLOW_COMMON) | $(LIB_COPIES)
+$(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).odb scripts/clock_report.tcl flow/clock_budget.tcl signoff/pending $(FLOW_COMMON) | $(LIB_COPIES)
 	STAGE=final CORNER=$* $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_$*.log
 
 final: $(BUILD)/final/$(DESIGN).odb

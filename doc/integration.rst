@@ -21,9 +21,10 @@ The kit has no LVS deck, so LVS traced the GDS metal and vias to the cell pins
 and extracted no device. Run r45's database, from an earlier flow that the
 repository no longer rebuilds, was signed off (r45u, SIGNOFF PASS).
 
-The figures below name r45, r45u or r46. The views, their IR report, the reset
-check and the isolation, power sequence and scan shift simulations have not
-run on r46, so their figures are r45's.
+The figures below are from run r46: r46s is the sign-off run on its final
+database, and r46m the whole ``make signoff`` target on the same database, which
+also wrote the hand-off views and ran their IR report, the clock report, the
+reset check and the isolation, power sequence and scan shift simulations.
 
 
 Outline and pins
@@ -32,7 +33,7 @@ Outline and pins
 The die is 156.60 um wide and 235.44 um tall, with the core inset by 2.16 um.
 ``PD_LANE1`` spans x = 6.48 to 150.12 um and y = 113.27 to 233.28 um, and the
 region boundary seen by the pin placer is at y = 113.40 um. Coordinates are
-from the block's lower-left corner. Run r45's final database contains 104,771
+from the block's lower-left corner. Run r46's final database contains 105,102
 placed cells besides the ten SRAMs.
 
 Pins are placed by the flow within the spans below (``place_ports`` in the flow
@@ -91,7 +92,7 @@ registers, and lane 1 through one always-on clock gate. Each lane also gates
 three groups of its own registers, so the ``clk`` tree contains seven clock
 gates. ``pclk`` drives only the APB bridge. The trees are built inside the
 block, with the SRAMs clocked early from the register tree. The figures are
-from the clock report (``scripts/clock_report.tcl``) on run r45's final
+from the clock report (``scripts/clock_report.tcl``) on run r46's final
 extracted database:
 
 .. list-table::
@@ -106,46 +107,44 @@ extracted database:
    * - SS
      - ``clk``
      - 10,897
-     - 478.0 / 507.5 / 539.2
-     - 61.2
+     - 466.3 / 510.3 / 545.0
+     - 78.7
    * - SS
      - ``pclk``
      - 90
-     - 189.0 / 191.1 / 194.1
-     - 5.1
+     - 187.8 / 189.7 / 192.5
+     - 4.6
    * - TT
      - ``clk``
      - 10,897
-     - 343.4 / 367.1 / 392.5
-     - 49.1
+     - 331.7 / 367.5 / 398.3
+     - 66.7
    * - TT
      - ``pclk``
      - 90
-     - 130.4 / 132.3 / 134.9
-     - 4.4
+     - 129.7 / 131.2 / 133.5
+     - 3.8
    * - FF
      - ``clk``
      - 10,897
-     - 268.8 / 289.1 / 311.2
-     - 42.5
+     - 258.0 / 288.7 / 317.7
+     - 59.7
    * - FF
      - ``pclk``
      - 90
-     - 98.9 / 100.8 / 103.1
-     - 4.1
+     - 98.3 / 99.8 / 101.9
+     - 3.6
 
-Each SRAM clock pin leads the mean register arrival of its tree by 96.7 to
-116.9 ps at SS, 71.3 to 90.5 ps at TT and 57.2 to 75.7 ps at FF. The spread of
+Each SRAM clock pin leads the mean register arrival of its tree by 93.6 to
+118.8 ps at SS, 69.2 to 88.3 ps at TT and 56.1 to 71.2 ps at FF. The spread of
 the leads meets the specification's Clock budget (under Clocks and resets) at
-every corner, but lane 0's level SRAM 1 and queue SRAM lead by more than the
-window at every corner (116.2 and 116.9 ps at SS against 85 to 115), and its
-level SRAM 3 too at FF (72.4 ps against 42 to 72). This stands open.
+every corner, but lane 1's queue SRAM leads by more than the window at SS
+(118.8 ps against 85 to 115). This stands open.
 
 That budget also holds the ``clk`` register skew within each domain and between
-the domains to 60 ps at SS, 50 ps at TT and 40 ps at FF. Lane 1 meets it at
-every corner. The skew of ``PD_AON`` is over the budget at FF, and the skew
-across the boundary at SS and FF. Both stand open. The clock report gives, for
-run r45:
+the domains to 60 ps at SS, 50 ps at TT and 40 ps at FF. ``PD_AON`` meets it at
+every corner. Lane 1's skew and the skew across the boundary are over it at
+every corner, and both stand open. The clock report gives, for run r46:
 
 .. list-table::
    :header-rows: 1
@@ -159,30 +158,30 @@ run r45:
      - Mean arrival, lane 1 less ``PD_AON`` (ps)
    * - SS
      - 60.0
-     - 52.5
-     - 54.9
-     - 61.2
-     - -11.9
+     - 78.7
+     - 46.7
+     - 77.8
+     - -4.4
    * - TT
      - 50.0
-     - 43.7
-     - 46.0
-     - 49.1
-     - -7.7
+     - 63.3
+     - 41.9
+     - 66.7
+     - -4.3
    * - FF
      - 40.0
-     - 38.7
-     - 42.2
-     - 42.5
-     - -5.4
+     - 54.6
+     - 39.5
+     - 59.7
+     - -3.4
 
 On average, lane 1's registers are clocked a few picoseconds ahead of the
 always-on ones.
 
-Sign-off's clock check (r45u) gives the mean arrival at the registers on port
-paths, which the port budgets count from: 477.0 ps at SS, 345.1 ps at TT and
-271.9 ps at FF for ``clk``, and 179.7, 124.5 and 94.9 ps for ``pclk``. In the
-functional modes no register on a port path lies more than 24.7 ps from that
+Sign-off's clock check (r46s) gives the mean arrival at the registers on port
+paths, which the port budgets count from: 479.7 ps at SS, 345.5 ps at TT and
+271.5 ps at FF for ``clk``, and 178.4, 123.4 and 94.0 ps for ``pclk``. In the
+functional modes no register on a port path lies more than 31.9 ps from that
 mean at any corner, against the 62.5 ps that the check allows on ``clk``.
 
 
@@ -249,7 +248,7 @@ Resets
 ``rst_n`` and ``presetn`` are active low and each resets the whole block. Hold
 either of them low for at least 40 ns, which is 4 ``pclk`` cycles and 32 ``clk``
 cycles. Both clocks must run during the reset, since every flop has a
-synchronous reset behind the synchronizers. The reset check on run r45's final
+synchronous reset behind the synchronizers. The reset check on run r46's final
 netlist held each reset low for 40 ns from an unknown start and then watched 800
 ``clk`` cycles without an error.
 
@@ -312,7 +311,7 @@ To power lane 1 up:
    event code 3 on reaching ON. ``POWER_STATUS`` then reads state 3.
 
 A change of a ``pwr_`` input reaches the power state 3 ``clk`` cycles later.
-The figures below are from the power sequence simulation on run r45's final
+The figures below are from the power sequence simulation on run r46's final
 netlist, with lane 1 busy at the off request and lane 0 in traffic throughout:
 
 .. list-table::
@@ -321,7 +320,7 @@ netlist, with lane 1 busy at the off request and lane 0 in traffic throughout:
 
    * - Interval
      - From the specification
-     - Run r45
+     - Run r46
    * - Off request to ``pwr_lane1_off_ack``, clean drain
      - at least 28 cycles
      - 55 cycles (68.75 ns)
@@ -382,8 +381,8 @@ isolation is closed, from the second cycle of ISOLATE to the start of SWEEP.
      - 0
 
 The lane-1 inputs are ignored while lane 1 is off, and you can hold them at 0.
-The isolation simulation on run r45's final netlist forced the outputs of all
-50,537 lane-1 cells unknown, the 2,255 cells of the region outside the
+The isolation simulation on run r46's final netlist forced the outputs of all
+50,744 lane-1 cells unknown, the 2,429 cells of the region outside the
 ``u_lane1`` hierarchy included. Lane 0 ran its workload with no always-on output
 unknown. Its structural check found 241 clamps and no fault, so no always-on
 cell reads a lane-1 net ahead of its clamp.
@@ -404,7 +403,7 @@ netlist, with lane 1 busy. The clamps closed 3.5 cycles after rail good fell.
 With the rail dropped 4 cycles after rail good the run passed, with one lane-1
 event lost. With 3 cycles or none, lane 1's unknowns reached the lane-1 ports
 and were latched in the egress registers. The fifth cycle covers the
-synchronizer's phase. The power sequence simulation of run r45 ran only the
+synchronizer's phase. The power sequence simulation of run r46 ran only the
 normal sequence above and did not repeat this case.
 
 
@@ -448,45 +447,45 @@ itself, on each supply net. Sign-off fed the block from ideal sources at its
 feed points, and the IR report feeds it at the same points, so the whole limit
 was spent inside the block. The drop in the package, the bumps and the top's
 own grid adds to the block's, and the top must keep its part within what is
-left. The drops at the workload are from sign-off's IR check (r45u), and those
-at 1.25 times the workload from the IR report of the hand-off views (r45):
+left. The drops at the workload are from sign-off's IR check (r46s), and those
+at 1.25 times the workload from the IR report of the hand-off views (r46m):
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Net
-     - Block at the workload, r45u
+     - Block at the workload, r46s
      - Left for the top, at the workload
-     - Block at 1.25 times, r45
+     - Block at 1.25 times, r46m
      - Left for the top, at 1.25 times
    * - ``VDD``
-     - 1.57% (11.0 mV)
-     - 0.83%
-     - 1.89% (13.2 mV)
-     - 1.11%
+     - 1.56% (10.9 mV)
+     - 0.84%
+     - 1.88% (13.2 mV)
+     - 1.12%
    * - ``VSS``
-     - 1.11% (7.77 mV)
-     - 1.29%
+     - 1.10% (7.68 mV)
+     - 1.30%
      - 1.88% (13.2 mV)
      - 1.12%
    * - ``VDD_L1``
-     - 0.43% (3.03 mV)
+     - 0.43% (3.04 mV)
      - 1.97%
-     - 0.80% (5.60 mV)
-     - 2.20%
+     - 0.82% (5.73 mV)
+     - 2.18%
 
 At the workload ``VDD`` has the least margin, and at 1.25 times ``VDD`` and
 ``VSS`` have about the same. The worst ``VDD`` cell in both analyses lies at
 about (4.0, 227.07) in the west side strip, far from the ``VDD`` lattice, which
 covers only the south stripe. The worst ``VSS`` pin of the IR report is at
 (152.74, 27.00) in the south stripe. The same report gives 2.85% on ``VDD`` and
-1.93% on ``VDD_L1`` for the worst supply drop plus ground rise at one
+1.96% on ``VDD_L1`` for the worst supply drop plus ground rise at one
 instance.
 
-Sign-off's drops rest on 47.96 mW at TT on the workload (its power check, run
-r45u). The IR report takes the activity of the workload run on the RTL with
-each SRAM at 3.5 mW, which gives 53.75 mW, and scales it to 67.19 mW. The SRAM figures come from a
+Sign-off's drops rest on 47.93 mW at TT on the workload (its power check, run
+r46s). The IR report takes the activity of the workload run on the RTL with
+each SRAM at 3.5 mW, which gives 53.73 mW, and scales it to 67.17 mW. The SRAM figures come from a
 typical-only view, so every drop above is an estimate.
 
 
@@ -496,7 +495,7 @@ Scan and test modes
 There are eight scan chains, each within one power domain and one clock. Every
 flop is an SDFH, which has only QN, so a bit leaves a chain of n flops inverted
 n times. Chains 0, 4 and 5 have odd lengths and invert. The lengths are from the
-scan shift simulation on run r45's final netlist, which shifted all eight chains
+scan shift simulation on run r46's final netlist, which shifted all eight chains
 without a mismatch:
 
 .. list-table::
@@ -558,7 +557,7 @@ Placing four engines
 ====================
 
 Four engines take 4 x 36,869.9 um2 (0.147 mm2) before the channels between
-them, and about 192 mW at TT on the workload (4 x 47.96 mW, run r45u).
+them, and about 192 mW at TT on the workload (4 x 47.93 mW, run r46s).
 
 You can place an engine as N or mirrored about its vertical axis (FN), which
 keeps its SRAMs in N and MY. Do not rotate it by 90 degrees, because its pins
@@ -612,17 +611,23 @@ ones that a top sees most often:
 Open points
 ===========
 
-* Setup is met at SS by 0.6 ps in r45u, inside lane 1 from
-  ``u_lane1/u_lane_ingress.decode_upper_copy[1]_reg`` to
-  ``decide_register[13]_reg``, and hold at FF by 3.1 ps, on the shift path from
-  ``u_lane0/job_edit_price[11]_reg`` to ``u_lane_ingress.state_table[5][0]_reg``.
-  Flat timing at a top can read a block's hold a few picoseconds worse than the
-  block alone, so time the block flat with the top before tape-out.
-* The ``clk`` skew across the boundary is over the specification's Clock budget
-  at SS and FF (61.2 and 42.5 ps against 60 and 40 ps, run r45), the skew of
-  ``PD_AON`` at FF (42.2 ps), and two or three of lane 0's SRAMs lead their
-  registers by more than the budget's window (Clocks, above). Sign-off's clock
-  check, which judges the port registers, passes.
+* The block is not signed off. Setup misses at SS by 36.3 ps in the functional
+  modes in r46s (17 endpoints), from the input ``egress_tready`` to
+  ``egress_tuser[7]_reg`` and from ``u_lane0/u_update_control.step_q[4]_reg``
+  to ``u_lane0/u_event_builder.data_q[1][*]_reg``, and 17, 21 and 44 pins are
+  over the slew limit of 320 ps at SS, TT and FF (worst ``_4860_/A1``, 341.4 ps
+  at SS). Setup at TT and FF is met by 47.5 and 77.9 ps.
+* Hold is met at FF by 5.7 ps in ``scan_capture``, from ``scan_en`` to
+  ``u_lane0/u_lane_ingress.sequence_table[5][14]_reg``, and by 8.4 ps in
+  ``func``, from ``u_lane1/u_event_builder.data_q[1][249]_reg`` to
+  ``u_lane1/u_update_control.unedited_best_q[39]_reg`` (r46s). Flat timing at
+  a top can read a block's hold a few picoseconds worse than the block alone,
+  so time the block flat with the top before tape-out.
+* Lane 1's ``clk`` skew and the skew across the boundary are over the
+  specification's Clock budget at every corner (77.8 ps across the boundary at
+  SS against 60 ps, run r46), and lane 1's queue SRAM leads its registers by
+  more than the budget's window at SS (Clocks, above). Sign-off's clock check,
+  which judges the port registers, passes.
 * A reply still owed by the recovery server from before a lane reset can leave
   the server with one surplus request, and one surplus snapshot that the lane
   discards, per lane reset (specification, section Lane reset and the recovery
@@ -630,7 +635,7 @@ Open points
   recovery protocol, which is a port change.
 * The SRAM Liberty is a typical view at every corner. SRAM timing is derated by
   10% and is an estimate, and so are the SRAM power (3.5 mW each), the block's
-  power and the IR drop above. In r45u none of the worst setup and hold paths
+  power and the IR drop above. In r46s none of the worst setup and hold paths
   of the functional modes at any corner starts or ends at an SRAM.
 * A loss of ``VDD_L1`` with less than 5 cycles' warning on rail good corrupts
   always-on state (above). The chip's controller must give that warning.

@@ -565,7 +565,7 @@ last row gives sign-off's own figures on its routed and extracted database.
 
    * - ``r46_clean_build.rst``, r46 from a clean build folder
      - 25
-     - the flow of commit b91e355 from synthesis, as r45b to global route; routed to no violation after iteration 8 (3,757 s); two ECO rounds (3,056 and 19 nets); the final stage takes the round that misses the fewest sign-off figures (round 2); r46s, whole sign-off: SIGNOFF OPEN, 26 pass, slack and electrical open
+     - the flow of commit b91e355 from synthesis, as r45b to global route; routed to no violation after iteration 8 (3,757 s); two ECO rounds (3,056 and 19 nets); the final stage takes the round that misses the fewest sign-off figures (round 2); r46s, whole sign-off: SIGNOFF OPEN, 26 pass, slack and electrical open; r46m, the whole ``make signoff`` target on the final database: views, readbacks, IR report, reset check, isolation, power sequence and scan shift simulations and scan-enable check pass, sign-off OPEN as r46s, the clock report fails; r47, a trial that flattened buffer runs in ECO round 1, repaired to -46.1 by its estimate and stopped at its route (DRT-0222)
      - -15.7 after global route, -111.9 on the route, -34.9 after round 1, -36.3 after round 2 (r46s, 17 endpoints)
      - -0.043 after global route, -36.6 on the route, -0.45 and -0.36 after rounds 1 and 2
      - +8.3 and +8.4 after rounds 1 and 2 (FF, func); +5.7 (FF, scan_capture, r46s)

@@ -140,8 +140,86 @@ Makefile's commands (the clock reports directly with ``openroad``):
    cell report       105,102 placed cells, SLVT 5.4%; placed_cells open as listed
    bump sources      equal to signoff/power_sources.toml
 
-Not run on r46: the views and their readbacks, the IR report at 1.25 times
-the workload, the reset check, the isolation, power sequence and scan shift
-simulations, and the scan-enable check on the final database. A third ECO
-round was not run; three rounds of the same flow read -55.9 ps at SS in
-sign-off. The chain-flattening probe is not part of the flow.
+A third ECO round was not run; three rounds of the same flow read -55.9 ps at
+SS in sign-off. The chain-flattening probe is not part of the flow.
+
+The whole ``make signoff`` on the final database (r46m)
+-------------------------------------------------------
+
+The ``signoff`` target of the Makefile then ran whole on r46's final database
+(``make -o build/final/book_engine.odb MAKE='make -o
+build/final/book_engine.odb' signoff``). The ``-o`` arguments keep make from
+rebuilding the ECO rounds and the final stage: their content stamps now hash
+``flow/eco.tcl`` and ``flow/final.tcl`` as committed, which differ from the
+text that r46's rounds ran only by the figure-file reader moved into
+``flow/figures.tcl``. Without the second ``-o``, the sub-make of the views
+began round 1 again, and that attempt was stopped. Every step of the target ran,
+one after the other, in 79 minutes (4,745 s; the sign-off run 2,292 s of it).
+The target ended with ``signoff: failed: clock_report``; every other step passed
+or was open under ``signoff/pending``.
+
+.. code-block:: text
+
+   step              result
+   views             SS, TT and FF each in a session of its own; GDS, netlist,
+                     UPF, LEF, Liberty and SPEF of each corner; the readbacks
+                     pass: LEF 156.600 x 235.440 um, 789 signal pins, VDD,
+                     VDD_L1 and VSS on M9; each Liberty view 792 pin bits and
+                     2,378 arcs; netlist 105,112 instances and 106,856 signal
+                     nets, as the database; UPF: PD_LANE1's 50,744 elements
+                     equal the database's group, and iso_lane1's 241 cells are
+                     the database's clamps
+   IR report         at 1.25 times the workload (67.17 mW at TT: 41.62 mW by
+                     the workload's activity on the RTL, 53.73 mW with each
+                     SRAM at 3.5 mW): VDD 1.88% (13.16 mV), VDD_L1 0.82%
+                     (5.73 mV), VSS 1.88% (13.17 mV); supply drop plus ground
+                     rise at one instance VDD 2.85%, VDD_L1 1.96%
+   clock report      fails at SS, TT and FF with r46s's figures above
+   bump sources      equal to signoff/power_sources.toml
+   signoff           SIGNOFF OPEN, 27 pass; slack and electrical open with
+                     r46s's figures; record passes (20 items)
+   cell report       105,102 placed cells, SLVT 5.4%; placed_cells open as listed
+   reset check       pass: each reset held 40 ns from an unknown start, 800
+                     cycles watched without an error
+   isolation sim     pass: 50,744 lane-1 cells forced unknown (2,429 of them
+                     outside u_lane1/), lane 0's workload with no always-on
+                     output unknown; structure 241 clamps, 0 faults
+   power sequence    pass: off request to acknowledge 55 cycles, clamps open 19
+                     cycles and power event code 3 277 cycles after the request
+                     is withdrawn, first lane-1 beat after 325; 209 of 241 clamp
+                     inputs unknown before the lane-1 reset
+   scan shift        pass: 8 chains, 10,987 flops, no mismatch
+   scan enable       pass: 10,994 enable pins reached from scan_en in
+                     scan_capture; at the 5,797 always-on pins worst setup
+                     +5,599.0 ps and hold +105.5 ps; none of 186 nets mixes the
+                     domains; its test refuses both damaged inputs
+
+The clock report is a rule of the project's own that stands open in
+``signoff/pending`` (``clock_tree``), but the script did not read that list, so
+``make signoff`` exited with an error while sign-off itself was OPEN. The
+script now takes a miss on the final database as open where that list holds a
+``clock_tree`` row, and fails as before at every other stage or without the
+row. At FF on r46's final database it ended "OPEN 2 figures over the clock
+budget" (exit 0) with the list as committed, and "ERROR 2 figures over" (exit
+1) with a copy of the list without the row; on r46's hold-repair database it
+failed with the row listed (47.0 ps across the boundary at FF against 40).
+The Makefile's rule then wrote the three reports on the final database again,
+each ending OPEN; the rest of the target was not run again.
+
+Trial: flattening buffer runs in ECO round 1 (r47, stopped)
+------------------------------------------------------------
+
+A probe on r46's detailed route at SS (the extraction on untouched nets, the
+ECO's estimate on changed ones, no database written) moved each buffer after
+the first of every run of three or more buffers in series, on the paths to the
+2,540 endpoints under 20 ps, to the net that feeds the run's first buffer: 849
+buffers in 214 runs. Before any repair, WNS went from -111.9 to -55.4 ps and
+TNS from -36.6 to -5.5 ns; slew pins rose from 923 to 1,000.
+
+The same move, as a step ahead of ``repair_design`` in the ECO's SS pass, ran as
+r47 in a separate build folder from r46's detailed route (699 buffers moved on
+the paths to 1,393 endpoints under 20 ps after the threshold-voltage swaps). Its
+repair ended at -46.1 ps (TNS -1,443.9 ps) by the estimate, against -24.6 ps
+(TNS -508.6 ps) for r46's round 1 without the move, and its detailed route
+stopped at once with DRT-0222 on 35 buffer outputs that the move had left
+without a load. The trial was stopped there, and the step is not in the flow.

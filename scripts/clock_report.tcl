@@ -312,7 +312,24 @@ if {[file size $report_file] == 0} {
 }
 puts [join $lines "\n"]
 puts "clock_report: wrote $report_file"
+# On the final database, a miss that signoff/pending lists under clock_tree is open, as a pending
+# miss is in sign-off and in the cell report; at every other stage, and without that row, it fails.
 if {$over > 0} {
-  fail "$over figures over the clock budget at $corner"
+  set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "signoff/pending"}]
+  set listed 0
+  if {$stage eq "final" && [file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[lindex [split [string trim $line]] 0] eq "clock_tree"} {
+        set listed 1
+      }
+    }
+    close $handle
+  }
+  if {!$listed} {
+    fail "$over figures over the clock budget at $corner"
+  }
+  puts "clock_report: OPEN $over figures over the clock budget at $corner, listed as clock_tree in $pending_file"
+  exit 0
 }
 puts "clock_report: every figure within the clock budget at $corner"

@@ -18,7 +18,12 @@ misses the fewest sign-off figures (`runs/r46_clean_build.rst`). `signoff run si
 on its final database, r46s, ended SIGNOFF OPEN: 26 checks pass, and slack and electrical are open. Setup misses at SS by 36.3 ps in `func` and `func_lane1_off` (17 of 23,166 endpoints, -0.36 ns in all; the scan modes are met by 19.7 ps), and 17 pins at SS, 21 at TT and 44 at FF are over the slew limit of 320 ps (worst `_4860_/A1`, 341.4 ps at SS and 385.1 ps at FF);
 both stand in `signoff/pending` with their figures, beside three rules of the project's own scripts:
 the clock report on the routed tree, the placed cell count against the first estimate, and the
-always-on domain's starting utilization.
+always-on domain's starting utilization. `make signoff` ran whole on the same database (r46m): the
+views and their readbacks, the IR report, the reset check, the isolation, power sequence and scan
+shift simulations and the scan-enable check pass, sign-off is OPEN as above, and the clock report
+failed the target. On the final database the clock report now takes a miss that `signoff/pending`
+lists as `clock_tree` as open, as sign-off and the cell report take theirs; run again with the
+Makefile's rule on r46, it ended OPEN at SS, TT and FF.
 
 The worst setup path at SS in r46s runs from the input `egress_tready` to `egress_tuser[7]_reg`.
 After round 1 it ran from `u_lane0/u_update_control.step_q[4]_reg` to
@@ -49,8 +54,8 @@ stages ran with earlier commits of the flow, whose stitched database CI's floorp
 | outline | rectangle, height to width 3:2 | 156.60 x 235.44 um (1.503), 36,869.9 um2, fixed in `flow/settings.tcl` | floorplan report of r10 |
 | SLVT share of cells | at most 32% | 5.4% of the routed cells (r46) | `scripts/cell_report.py` on r46 |
 | signal layers | M1 to M7, M8 and M9 power only | flow setting M2 to M7 | `flow/settings.tcl` |
-| static IR drop, each rail | within 3% at 1.25 times the workload (2.4% at it) | at most 1.56% of a rail at the workload (47.93 mW), sign-off's ir check (r46s); the views' IR report at 1.25 times it has not run on r46 (r45: 1.89%, 0.80% and 1.88%) | `runs/r46_clean_build.rst`, `runs/r45_new_layout.rst` |
-| isolation simulation with lane 1 unpowered | lane 0 passes, no always-on output unknown | not run on r46; passes on r45's final netlist (50,537 cells forced unknown), structure 241 clamps and no fault | `runs/r45_new_layout.rst` |
+| static IR drop, each rail | within 3% at 1.25 times the workload (2.4% at it) | at most 1.56% of a rail at the workload (47.93 mW), sign-off's ir check (r46s); 1.88% on `VDD`, 0.82% on `VDD_L1` and 1.88% on `VSS` at 1.25 times it, by the views' IR report (r46m) | `runs/r46_clean_build.rst` |
+| isolation simulation with lane 1 unpowered | lane 0 passes, no always-on output unknown | passes on r46's final netlist (50,744 cells forced unknown), structure 241 clamps and no fault (r46m) | `runs/r46_clean_build.rst` |
 | resync protocol | model-checked before RTL | both models pass (`make model`) | `model/murphi.mk` |
 | testbench | self-checking, from the specification | 11 runs pass; coverage 99.4% of lines and 99.0% of branches; mutants 100% of the draw and 95% of control logic, one survivor that no port can see | `signoff --only lock,design,bench,coverage,mutants` on the current RTL (`runs/r45_new_layout.rst`), `runs/r26_mutant_95.rst` |
 
@@ -86,7 +91,7 @@ open and does not fail CI, as sign-off treats a pending miss. Other targets:
 | `make views` | GDS, netlist, a UPF written for that netlist from the final database's `PD_LANE1` group and clamps, abstract LEF, a Liberty model and SPEF for each corner (one session a corner), the SDC of each mode and the IR report of each rail, in `build/views/`, each read back once (the UPF against the database's group and clamps, both ways) |
 | `make upf-test` | the test of the UPF read-back: the generated UPF passes and seven damaged copies fail, on `UPF_TEST_DB` (default the final database; any database from scan stitching on will do) |
 | `make scan_enable_check` | the scan-enable check and its test on `build/$(SCAN_ENABLE_STAGE)` (default `final`) |
-| `make signoff` | everything to GDS, then the views, the clock report on the final database, the bump-source check, `signoff run signoff/book_engine.toml` and the project's scripts (cell count and Vt share, four-state reset check, isolation simulation, power sequence simulation, scan shift simulation, scan-enable check); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` with the run's figures |
+| `make signoff` | everything to GDS, then the views, the clock report on the final database, the bump-source check, `signoff run signoff/book_engine.toml` and the project's scripts (cell count and Vt share, four-state reset check, isolation simulation, power sequence simulation, scan shift simulation, scan-enable check); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` with the run's figures; the clock report on the final database, like the cell report, takes a miss that `signoff/pending` lists as open |
 Each stage writes its database and reports to `build/STAGE/` and is redone only when the content of its
 inputs changes. `THREADS` (default 8) pins the thread count so that runs repeat, and `ROUTE_THREADS`
 (default 14) that of detailed routing.
@@ -125,8 +130,11 @@ Open items and weak points; each miss of a project rule also stands in `signoff/
   below `u_lane0/_46877_`, which placement's `repair_design` built; a probe on round 1's database that
   drove the chain's ten buffers straight from `_46877_` read that path at +135.3 ps by the ECO's
   estimate, and the design at -11.1 ps, on a second chain of seven buffers below `u_lane0/_46885_`.
-  No pass of the flow flattens a chain, and the probe is not part of the flow
-  (`runs/r46_clean_build.rst`).
+  No pass of the flow flattens a chain, and the probe is not part of the flow. A trial that moved
+  every buffer after the first of each run of three or more on the paths under 20 ps to the run's
+  input net, ahead of ECO round 1's repair (r47), repaired to -46.1 ps by its estimate, against
+  -24.6 ps without the move, and its route stopped with DRT-0222 on buffers left without a load; it
+  was stopped and is not in the flow (`runs/r46_clean_build.rst`).
 - Slew is over the limit at 17, 21 and 44 pins at SS, TT and FF in r46s. Each ECO round's route moves nets next to the ones it
   changed, and no pass repairs what the last round's route breaks: round 2 estimated its 19 changed nets
   at 0.0 ps of setup and no slew pin, and its route read -46.8 ps and 16 slew pins at SS. The final
@@ -139,10 +147,11 @@ Open items and weak points; each miss of a project rule also stands in `signoff/
   corner (78.7 and 77.8 ps at SS against 60), and lane 1's queue SRAM lead at SS (118.8 ps against 85 to
   115). The tree is the one that placement's stitching with the scan-enable buffer at the load nearest
   its loads' centre gives; r45's tree, from an earlier stitching, read 61.2 ps across the domains. No
-  pass of the flow repairs the tree after the route.
-- The project's views, their IR report and readbacks, the reset check, the isolation, power sequence
-  and scan shift simulations and the scan-enable check have not run on r46's final database; their
-  figures in `doc/integration.rst` are r45's.
+  pass of the flow repairs the tree after the route. On r46's hold-repair database, by the placement
+  estimate, the report already reads 47.0 ps across the domains at FF against 40 (SS and TT not run
+  again there).
+- `make signoff` was run whole on r46 only before the clock report read `signoff/pending`; with it,
+  only the three clock reports have run again (r46m).
 - `scripts/scan_enable_check.tcl` reads slack only at the 5,797 always-on enable pins. The 5,197 lane-1
   pins get no clock edge in OpenROAD's timer, because lane 1's clock gate is held open in the scan
   modes and the kit's Liberty then passes no rising edge. Sign-off times them with its own view of
@@ -156,10 +165,10 @@ Open items and weak points; each miss of a project rule also stands in `signoff/
   drain through two registers (specification, Drain). `drain_snapshot` takes one in each of them and
   checks that no other follows. It reaches HEADER's discard and a replay skipped at the off request
   only as the log lines at the ports show, since the testbench does not look inside the design.
-- `make signoff` from a clean checkout takes about 7 hours by r46's times (its sign-off run and
-  scripts not run through the Makefile's target): synthesis to the routed database 2.4 h, the ECO's
-  two rounds 1.5 and 1.1 h, sign-off about 0.6 h, and the views and the project's scripts, by r45's
-  times, about 1.2 h, against the five hours it should fit.
+- `make signoff` from a clean checkout takes about 6.3 hours by r46's times: synthesis to the routed
+  database 2.4 h, the ECO's two rounds 1.5 and 1.1 h, and the target's own steps 1.3 h (r46m: views,
+  clock reports, sign-off run 0.6 h and the project's scripts, one after the other), against the five
+  hours it should fit.
 - The register copies raise the always-on domain's starting utilization to 58.09% (r45's synthesis),
   over the floorplan rule's 56% within 2 points.
 - The ECO's extraction and sign-off agree to the last digit at SS and FF (r37 to r46s). The flow does
